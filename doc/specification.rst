@@ -1,0 +1,574 @@
+.. ===========================================================================
+.. specification.rst  Izoard-AJF block specification
+.. ===========================================================================
+
+=====================================
+Izoard-AJF EXCEPT DISTINCT Filter
+=====================================
+
+1 Design
+========
+
+Izoard-AJF is the EXCEPT DISTINCT filter of the data-warehouse accelerator.
+Right-side rows build a set of 64-bit normalized keys. Left-side rows are then
+probed against that set, and the row ID of every left key that is absent from
+the right set is returned once. The block runs on one functional clock,
+clk_core, at 1.0 GHz in ASAP7 (SS, 0.63 V, 100 C).
+
+The block has two levels. The top level ``izoard`` holds ingress, hash,
+crossbar, egress merge, key recovery, configuration decoder, counters, the
+reset synchronizer and the clock root. It instantiates eight copies of one
+hardened partition ``izoard_partition`` (``u_partition_0`` to
+``u_partition_7``). Each partition owns one eighth of the hash space and holds
+one Bloom filter macro and NB table bank macros.
+
+The levels and their sizes are listed below. Cell counts are the plan's; the
+measured counts are in the README.
+
+============  ==================  =============  ========================================
+Level         Module              Planned cells  Macros
+============  ==================  =============  ========================================
+Partition     izoard_partition    26,000         NB fakeram_256x128, 1 fakeram_256x64
+Top           izoard              18,000         8 izoard_partition
+============  ==================  =============  ========================================
+
+NB is the number of table banks in a partition. It may be 6 to 10 and is 8 in
+this revision, which gives 72 SRAM macros in the block.
+
+2 Operation
+===========
+
+2.1 Beats and rows
+------------------
+
+Every ingress beat carries a type (in_type) and up to four rows, one per lane.
+Lane i is valid when in_lane_valid[i] is set. A row is a 64-bit key and a
+32-bit row ID. The side of a row is the type of its beat. The beat types are
+listed below.
+
+=======  ================  ==================================================
+in_type  Name              Action
+=======  ================  ==================================================
+0        RIGHT             Rows of the right side (build)
+1        LEFT              Rows of the left side (probe)
+2        CONFIG            One command in lane 0 (in_key[7:0]); lane valid bits are ignored
+3        reserved          Dropped and counted
+=======  ================  ==================================================
+
+Rows are processed in ingress order: beat by beat, and lane 0 first within a
+beat. All rows of one key take the same path, so the outcome of every row is
+the outcome of processing the rows one at a time in ingress order. Emission
+order across partitions and banks is free.
+
+2.2 Outcome of a row
+--------------------
+
+A right row is first added to the Bloom filter. It is then looked up in its
+right bucket.
+
+* A key already in the bucket is a duplicate and is dropped.
+* Otherwise the key is stored in a free slot.
+* With both slots full, the row is sent to the spill lane (type RIGHT_SPILL)
+  and the bucket's overflow flag is set.
+
+A left row is first tested against the Bloom filter.
+
+* A sure miss (any of its three bits clear) skips the right-set read. Because
+  every right row sets its bits, including spilled ones, the key is absent from
+  the right set.
+* Otherwise the right bucket is read. A match drops the row. A flagged bucket
+  without a match spills the row (type LEFT_SPILL), because its key may be among
+  the right spills.
+* A row that is neither dropped nor spilled goes to the distinct set. A key
+  already in the distinct bucket is a duplicate and is dropped. Otherwise the
+  key is stored in a free slot and the row ID is emitted. With both slots full
+  the row is spilled (type LEFT_SPILL).
+
+Spilled rows carry their full key, which the top recovers from the hash.
+Spills are not an error. The host resolves them against the spilled right keys.
+
+2.3 Commands
+------------
+
+A CONFIG beat carries one command code in in_key[7:0] of lane 0. The other
+key and row ID bits of the beat are ignored.
+
+=====  ==============  ======================================================
+Code   Command         Action
+=====  ==============  ======================================================
+0x01   CLEAR           Clears every table word and Bloom word, and every counter
+0x02   READ_COUNTERS   Returns every counter as response beats on the spill lane
+other  unknown         Dropped and counted
+=====  ==============  ======================================================
+
+Commands travel in band with the rows to every partition. A partition finishes
+every earlier row, including the writes of its inserts, before it acts on a
+command. It does the same before the first row of the other side, so build and
+probe never overlap inside a partition. This costs one partition drain per
+change of side.
+
+CLEAR runs the table-clear sweep in every partition. The sweep writes zero to
+every word of every macro in 256 cycles. The top counters are cleared when the
+command is decoded. in_ready stays low from the CONFIG beat that carries CLEAR
+until every partition has finished its sweep.
+
+READ_COUNTERS makes each partition send its counters after its earlier results,
+on its own result link, and the top send its own counters when the command is
+decoded. All response beats leave on the spill lane. The response beat format
+is given in the interface document.
+
+2.4 Clear sweep after reset
+---------------------------
+
+After reset every partition runs the clear sweep before it returns its request
+credits. in_ready stays low until every partition has returned all its credits,
+so no row is accepted while the logic behind the port is not ready.
+
+2.5 Rated fragment size
+-----------------------
+
+A bucket holds two keys, so the tables spill long before they are full. The
+rated fragment size is the number of keys per set and partition up to which the
+spill lane (one beat per cycle) keeps up with four probe rows per cycle.
+
+The worst probe mix is a stream of keys that are all absent from the right set
+and all distinct. Such a row skips the right-set read on a Bloom miss, so it
+spills when its distinct bucket already holds two keys. With n distinct keys in
+the 128 x NB buckets of a partition, the bucket load is Poisson with mean
+lambda = n / (128 NB), and the spill probability is
+P2 = 1 - exp(-lambda) (1 + lambda). Four rows per cycle give 4 P2 spills per
+cycle. Rows that are present on the right side spill only when the key itself
+was spilled during build, which is a smaller share at the same load (6.9% at
+lambda = 0.78).
+
+The rated size is set where the all-distinct mix spills 0.74 beats per cycle
+at final occupancy, which leaves a quarter of the spill lane for variance and
+for responses.
+
+=====================================  =========  =================
+Figure at NB = 8                       Value      Spills per cycle
+=====================================  =========  =================
+Rated keys per set and partition       800        0.74
+Rated keys per set, block              6,400
+Table capacity per set and partition   2,048      2.38 (saturated)
+=====================================  =========  =================
+
+Beyond the rated size the block stays correct and slows down to the spill
+lane's rate. The rated size scales with NB (100 keys per bank).
+
+3 Hash and table layout
+=======================
+
+3.1 Hash
+--------
+
+The hash is h = M k over GF(2), with M a fixed invertible 64 x 64 matrix. M is
+the product of three xorshift steps applied in this order.
+
+======  ======================
+Step    Operation
+======  ======================
+1       x = x ^ (x << 13)
+2       x = x ^ (x >> 7)
+3       x = x ^ (x << 17)
+======  ======================
+
+Each step is invertible, since I + S with a nilpotent shift S has the inverse
+I + S + S^2 + ... The key is recovered on the spill path by the inverse steps in
+reverse order.
+
+======  ================================================================
+Step    Operation
+======  ================================================================
+1       x = x ^ (x << 17) ^ (x << 34) ^ (x << 51)
+2       x = x ^ (x >> 7) ^ (x >> 14) ^ ... ^ (x >> 63), every multiple of 7
+3       x = x ^ (x << 13) ^ (x << 26) ^ (x << 39) ^ (x << 52)
+======  ================================================================
+
+3.2 Fields of the hash
+----------------------
+
+The fields of h are listed below for NB = 8 and for the other values of NB.
+
+==================  =====================  ====================================
+Field               NB = 8                 NB = 6, 7, 9, 10
+==================  =====================  ====================================
+Partition           h[63:61]               h[63:61]
+Bank                h[60:58]               (h[60:53] x NB) >> 8
+Bucket              h[57:51]               h[52:46]
+Quotient            h[50:0] (51 bits)      {h[60:53], h[45:0]} (54 bits)
+Slot                {valid, quotient}, 52  {valid, quotient}, 55
+==================  =====================  ====================================
+
+For NB other than 8 the bucket bits do not overlap the bits that choose the
+bank, so every bucket of every bank takes an equal share of the keys. The
+quotient keeps all hash bits that the partition, bucket and bank do not give,
+so a quotient match is an exact key match.
+
+3.3 Table words
+---------------
+
+A bank word is addressed by {table, bucket}, with table 0 the right set and
+table 1 the distinct set. The word layout is listed below, with S the slot
+width (52 for NB = 8, 55 otherwise).
+
+======================  =============================================
+Bits                    Content
+======================  =============================================
+S-1:0                   Slot 0, {valid, quotient}
+2S-1:S                  Slot 1, {valid, quotient}
+2S                      Overflow flag (right table only)
+127:2S+1                Zero
+======================  =============================================
+
+A write rewrites the whole word, since the macro has no bit mask. A key goes
+into slot 0 when slot 0 is free, else into slot 1.
+
+3.4 Bloom filter
+----------------
+
+The Bloom filter is blocked, with one 64-bit block per word of a 256 x 64 SRAM.
+It uses the low 26 bits of the hash, h[25:0], which are the low bits of the
+quotient for every NB and independent of the bucket.
+
+==========  ===============
+Field       Bits of h
+==========  ===============
+Word        h[7:0]
+Bit 0       h[13:8]
+Bit 1       h[19:14]
+Bit 2       h[25:20]
+==========  ===============
+
+A right row reads its word and writes it back with the three bits set, so a
+partition builds at half a row per cycle. A left row reads its word once and is
+a sure miss when any of the three bits is clear. At the rated size the false
+positive rate is 0.4%, and at the table capacity 3.7%.
+
+4 Pipeline
+==========
+
+4.1 Stages
+----------
+
+The stages of a left row with a Bloom hit are listed below. Every long link is
+registered at both ends.
+
+=======  ====================================================
+Stage    Work
+=======  ====================================================
+T1       Ingress skid register
+T2       Hash register
+T3       Crossbar queue write
+T4       Request link register
+P1       Partition input register
+P2       Input queue head, Bloom read issue
+P3       Bloom test, bank right-read queue write
+P4       Bank arbitration, right-set read issue
+P5       Right compare, bank distinct-read queue write
+P6       Bank arbitration, distinct-set read issue
+P7       Distinct compare and forward, insert queue write, result queue write
+P8       Result queue head, result link register
+T5       Result input register, merge queue write
+T6       Lane packing, output register
+=======  ====================================================
+
+The key-in to row-out latency is counted from the cycle in which a beat is
+transferred at the ingress port to the cycle in which its row ID is valid on an
+egress lane. The limit is 18 cycles without bank conflicts or back-pressure. The
+measured figure is in the README.
+
+4.2 Partition queues
+--------------------
+
+Each bank has three request queues. The right-read queue takes every row of the
+bank in order, left rows with a Bloom miss too, marked to skip the read. The
+distinct-read queue takes left rows that leave the right compare. The insert
+queue holds whole new words. Queue depths are listed below.
+
+===============================  ======  ==================================
+Queue                            Depth   Writes per cycle
+===============================  ======  ==================================
+Partition input queue            8       1
+Bank right-read queue            2       1
+Bank distinct-read queue         2       1
+Bank insert queue                4       1
+Partition result queue           8       2
+===============================  ======  ==================================
+
+A skipped row passes through the right compare stage in its turn, without a
+read, so the distinct queue of a bank keeps ingress order and the outcome of
+every row is exactly that of section 2.2.
+
+4.3 Arbitration and reservation
+-------------------------------
+
+Each bank's arbiter grants one macro access per cycle by fixed priority: an
+insert first, then a distinct-set read, then a right-set read. The partition
+has one right compare pipeline and one distinct compare pipeline, each fed from
+any bank through a registered bank select. One scheduler picks the bank for the
+right slot and one for the distinct slot, each round robin over the banks whose
+queue head is eligible. Its pointer moves on only when the chosen read is
+granted. A skipped row needs the right slot but no macro access.
+
+Read data is valid for one cycle only, so a compare never stalls. A read is
+granted only when an entry is reserved in every queue that its outcome can
+write, counting the reads already granted whose outcome has not been written.
+
+==============  ===========================================================
+Read            Needs room in
+==============  ===========================================================
+Right, build    Bank insert queue, partition result queue
+Right, probe    Bank distinct-read queue, partition result queue
+Distinct        Bank insert queue, partition result queue
+==============  ===========================================================
+
+The insert queue counts as full for a read when it holds INSERT_LIMIT entries,
+with the reads already granted counted in. INSERT_LIMIT is a parameter of the
+partition, 3 in this revision.
+
+4.4 Forwarding
+--------------
+
+Back-to-back rows to one bucket must see the insert that the row before made.
+When a read is issued, its word address is compared with every insert of that
+bank that is queued and with the insert that the compare stage is deciding in
+the same cycle. The result is registered. In the compare cycle the registered
+read data is selected by bank and replaced by the youngest matching insert, so
+only the slot compares and the decision stay in that cycle. An insert queue
+entry holds the whole new word, so a later insert to the same bucket contains
+the earlier one.
+
+4.5 Credits
+-----------
+
+The links between the top and a partition use credits, so both ends stay
+registered.
+
+==============  ==========  ============  ===================================
+Link            Credits     Held by       Returned by
+==============  ==========  ============  ===================================
+Request         8           Top           req_credit, one pulse per entry
+Result          12          Partition     res_credit, one pulse per entry
+==============  ==========  ============  ===================================
+
+Each holder resets its count to zero. A partition returns its eight request
+credits when its clear sweep after reset ends, and the top returns the twelve
+result credits once its own reset ends. A partition keeps a CLEAR command at the
+head of its input queue until its sweep ends, so the credit for CLEAR returns
+only then.
+
+4.6 Crossbar and egress
+-----------------------
+
+The crossbar has one queue per partition, with a depth of 8 and four write
+ports. A beat leaves the hash register when every queue has room for the rows
+that the beat sends to it. A CONFIG beat with a command writes one entry to
+every queue. Uniformly hashed rows then pass at 3.999 rows per cycle in a
+queueing model of the crossbar alone.
+
+The egress has one merge queue of 12 entries per partition, sized to the
+result credit loop with room for the wait for a lane. Each cycle the lane packer
+takes up to four emitted row IDs from the heads of different merge queues and
+puts them on lanes 0 upward. One spill or response beat per cycle leaves on the
+spill lane, taken round robin from the merge queue heads and the top's own
+responses. A merge queue is read in order, so a partition's response follows
+its earlier results.
+
+5 Counters
+==========
+
+Counters are 32 bits wide and wrap. Reset and CLEAR set them to zero.
+
+The partition counters are listed below by index.
+
+=====  ====================  ===============================================
+Index  Name                  Counts
+=====  ====================  ===============================================
+0      right_rows            Right rows received
+1      right_inserted        Right keys stored
+2      right_duplicates      Right rows dropped as duplicates
+3      right_spills          Right rows spilled
+4      left_rows             Left rows received
+5      bloom_skips           Left rows that skipped the right-set read
+6      left_matched          Left rows dropped by a right-set match
+7      left_duplicates       Left rows dropped as distinct-set duplicates
+8      left_emitted          Left rows emitted
+9      left_spills           Left rows spilled
+=====  ====================  ===============================================
+
+The top counters are listed below by index.
+
+=====  ====================  ===============================================
+Index  Name                  Counts
+=====  ====================  ===============================================
+0      beats                 Beats accepted at the ingress port
+1      right_rows            Valid right lanes accepted
+2      left_rows             Valid left lanes accepted
+3      commands              Known commands decoded
+4      reserved_beats        Beats of type 3 dropped
+5      unknown_commands      Unknown command codes dropped
+6      rows_emitted          Row IDs transferred on the egress lanes
+7      rows_spilled          Spill beats of type 1 and 2 transferred
+=====  ====================  ===============================================
+
+Top counters are read as they stand when READ_COUNTERS is decoded. The egress
+counters then include only the rows that have left the ports by that cycle.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+===========  ========  =======================================================
+Clock        Period    Use
+===========  ========  =======================================================
+clk_core     1.0 ns    Every register, in functional and capture modes
+scan_clk     10 ns     Every scanned register, in shift mode only
+===========  ========  =======================================================
+
+The functional clock path from the clk_core port to the root holds no state,
+so no start state can stop the clock. In scan mode the root clock mux takes
+scan_clk while scan_en is high. When scan_en falls, the capture clock
+controller passes exactly two clk_core pulses, launch and capture, through a
+clock gate, and then holds the gate closed until scan_en rises again. The tester
+stops scan_clk before it lowers scan_en, so the mux switches with both inputs
+quiet. The controller runs on clk_core straight from the port. Its flops, its
+two-stage synchronizer of scan_en and its own reset synchronizer are kept off
+the scan chains, so the scanned reset synchronizer of the functional logic can
+not suppress the capture pulses.
+
+A partition sees one clock port, clk_core. Each partition's clock passes a root
+clock gate at the top, near the spine centre. The gate is open while the top is
+in reset, while the partition reset is stretched, while that partition has
+requests queued, request credits outstanding or result credits to return, and
+until stat_idle has read high for 8 cycles with nothing outstanding.
+
+6.2 Modes
+---------
+
+=========  ==========  ============================================  ============
+Mode       Clock       Held by case analysis                         Left free
+=========  ==========  ============================================  ============
+func       clk_core    scan_mode = 0, scan_en = 0                    rst_n
+shift      scan_clk    scan_mode = 1, clock mux select = 1           scan_en, scan_in
+capture    clk_core    scan_mode = 1, scan_en = 0                    rst_n
+=========  ==========  ============================================  ============
+
+6.3 Resets
+----------
+
+rst_n is asynchronous and active low. Every flop resets synchronously, since
+ASAP7 has no scan flop with an asynchronous reset. The top synchronizes rst_n in
+two stages and sends each partition a registered reset, which is stretched to
+8 cycles after the top's reset ends. Each partition registers it again at its
+pin.
+
+rst_n must stay low for at least 4 cycles of a running clk_core, in functional
+mode. Within that time the synchronizer asserts, the root gates open, and every
+partition sees at least 8 reset edges. Rows in flight when rst_n falls are
+lost, and no result of them appears after reset. in_ready, out_valid and
+spill_valid are low from the second cycle after rst_n falls until the reset
+and the sweep have ended. Transfers in the first two cycles after rst_n falls
+may be lost.
+
+6.4 Scan
+--------
+
+Scan is full mux-scan with SDFH flops, whose inverted output makes the chains
+invert. Synthesis infers clock gates (ICG cells) whose test enable is scan_en.
+Chains hold at most 990 flops in this revision. No chain crosses a level
+boundary. Each partition has 10 chains and the top 20, so the top has 100
+scan_in and 100 scan_out ports. Partition k's chains are top chains 10k to
+10k + 9, and the top's own chains are 80 to 99.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+A partition's pins are all on its spine edge. The banks stand unrotated in a
+middle band, as back-to-back pairs whose pin edges face the gaps between pairs,
+with rd_out toward the spine. The near band, between the banks and the spine
+edge, holds the input and output registers, the Bloom macro and stage, and the
+two compare pipelines. The far band holds the request queues, arbiters and
+insert queues. The buses between the bands cross the banks on M5.
+
+The partition's size is derived from the first synthesis and recorded in the
+floorplan run record. Utilization is cell and macro area over core area, 52% at
+floorplan.
+
+7.2 Top
+-------
+
+The top is a 2:1 rectangle. The partitions stand in two rows of four around a
+horizontal spine, the upper row R0 with pins on its south edge and the lower
+row MX with pins on its north edge. Channels are at most 12 um wide. Ingress
+enters on the west, egress leaves on the east, clock and scan enter on the
+south.
+
+7.3 Layers and power
+--------------------
+
+======================  ==================  ==================================
+Level                   Signal layers       Power
+======================  ==================  ==================================
+Partition               M1 to M5            Rails M1 and M2, straps M3 to M5
+Top                     M1 to M7            M8 and M9 mesh, M6 and M7 straps
+======================  ==================  ==================================
+
+The static IR-drop limit of 2.5% per rail is shared as 0.7% inside a partition
+and 1.8% at the top. Macro power for the drop is 4.0 mW per fakeram_256x128
+and 2.5 mW per fakeram_256x64.
+
+8 Timing budgets
+================
+
+8.1 Compare cycle
+-----------------
+
+The critical cycle is the compare stage at SS with 5% OCV. The SRAM view is
+typical only. The plan budgets its clock-to-output at 1.45 times the typical
+218 ps, the cells' own ratio of SS to TT.
+
+====================================  ======
+Part                                  ps
+====================================  ======
+SRAM clock to output, 1.45 x typical  316
+Read bus wire from the bank           80
+Bank select and forward overlay       105
+Quotient compare, both slots          150
+Decision and insert data              125
+Setup, uncertainty and OCV            95
+Total                                 871
+====================================  ======
+
+8.2 Ports
+---------
+
+Port budgets count from the mean clock arrival at the registers. The top's
+budgets are the specification's (ingress 450 ps, egress 400 ps). A partition's
+inputs are registered at the pin and its outputs come from registers. The top
+launches each request from a link register and captures each result in an input
+register, with the wire between them. The partition's budgets are listed below.
+
+==================  ==========  =========================================
+Ports               Delay       Outside the partition
+==================  ==========  =========================================
+Inputs              500 ps      Top register clock-to-output and the wire
+Outputs             500 ps      The wire and the top register's setup
+==================  ==========  =========================================
+
+9 Verification
+==============
+
+The reference model models buckets, slots, overflow flags, the Bloom filter,
+spills and counters exactly, processing each partition's rows in ingress order.
+The SRAM models of the kit OR the write data into the word and power up as X, so
+the project's own plain-write models are used in every simulation. The
+top-level testbench is self-checking and tests each partition where it stands.
+Its sustained workload builds and then probes uniformly hashed keys within the
+rated fragment size, about half of them present or repeated, and prints the
+probe rate and the latency.
