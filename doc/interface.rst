@@ -151,7 +151,7 @@ Rows of both sides to one bank                 Never at once: the partition drai
 Command right behind rows                      Acts after every earlier row of each partition; a partition's response follows its earlier results
 Two commands back to back                      In order, each after the other's effect
 Emission order across partitions and banks     Free
-Order of spills and emits of one partition     Emits and spills leave in the partition's result order per lane; across lanes free
+Order of spills and emits of one partition     Free, since rows of different banks can finish out of ingress order
 Response beats of different sources            Interleave freely
 Reset while rows are in flight                 Rows in flight are lost; none of their results appears after reset
 Reset during a sweep                           The sweep restarts after reset

@@ -138,7 +138,7 @@ the 128 x NB buckets of a partition, the bucket load is Poisson with mean
 lambda = n / (128 NB), and the spill probability is
 P2 = 1 - exp(-lambda) (1 + lambda). Four rows per cycle give 4 P2 spills per
 cycle. Rows that are present on the right side spill only when the key itself
-was spilled during build, which is a smaller share at the same load (6.9% at
+was spilled during build, which is a smaller share at the same load (7.0% at
 lambda = 0.78).
 
 The rated size is set where the all-distinct mix spills 0.74 beats per cycle
@@ -201,7 +201,9 @@ Slot                {valid, quotient}, 52  {valid, quotient}, 55
 ==================  =====================  ====================================
 
 For NB other than 8 the bucket bits do not overlap the bits that choose the
-bank, so every bucket of every bank takes an equal share of the keys. The
+bank, so every bucket within a bank takes an equal share of that bank's keys.
+Range reduction gives each bank 256 / NB of the select values, rounded up or
+down, so a bank can carry up to 4% more keys than another at NB = 6 or 10. The
 quotient keeps all hash bits that the partition, bucket and bank do not give,
 so a quotient match is an exact key match.
 
@@ -243,7 +245,7 @@ Bit 2       h[25:20]
 A right row reads its word and writes it back with the three bits set, so a
 partition builds at half a row per cycle. A left row reads its word once and is
 a sure miss when any of the three bits is clear. At the rated size the false
-positive rate is 0.4%, and at the table capacity 3.7%.
+positive rate is 0.5%, and at the table capacity 3.8%.
 
 4 Pipeline
 ==========
@@ -412,8 +414,12 @@ Index  Name                  Counts
 7      rows_spilled          Spill beats of type 1 and 2 transferred
 =====  ====================  ===============================================
 
-Top counters are read as they stand when READ_COUNTERS is decoded. The egress
-counters then include only the rows that have left the ports by that cycle.
+Top counters are read as they stand when READ_COUNTERS is decoded, with the
+command's own beat and decode already counted, so READ_COUNTERS reports itself
+and CLEAR leaves every top counter at zero. Beats are counted when they are
+accepted. The egress counters include only the rows that have left the ports by
+that cycle, so after a CLEAR they can count rows of an earlier fragment that
+leave later.
 
 6 Clocks, resets and modes
 ==========================
