@@ -108,16 +108,21 @@ scan_in          in     10      Scan chain inputs
 scan_out         out    10      Scan chain outputs
 req_valid        in     1       Request valid, one cycle per request
 req_credit       out    1       One request credit returned
-req_type         in     2       0 right row, 1 left row, 2 command
+req_type         in     2       0 right row, 1 left row, 2 command, 3 never sent
 req_hash         in     61      h[60:0] of the row's key; command: zero
 req_row_id       in     32      Row ID; command: code in [7:0]
 res_valid        out    1       Result valid, one cycle per result
 res_credit       in     1       One result credit returned
 res_type         out    2       0 emitted row, 1 right spill, 2 left spill, 3 response
-res_hash         out    61      Spills: h[60:0]; responses: counter value in [31:0]
+res_hash         out    61      Rows: h[60:0]; responses: counter value in [31:0]
 res_row_id       out    32      Row ID; responses: index in [27:24], last in [0]
-stat_idle        out    1       Nothing queued, in flight or sweeping
+stat_idle        out    1       Nothing queued, in flight, sweeping or owed
 ===============  =====  ======  ===================================================
+
+stat_idle is low while any request, result or insert is queued or in flight,
+while a sweep runs, and while request credits are still to be returned. A
+request of type 3 is never sent by the top, and a partition treats it as a
+command with no action.
 
 A request or result is sent only while the sender holds a credit, and the
 sender spends one credit per request or result. The top adds the partition

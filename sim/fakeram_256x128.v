@@ -1,0 +1,37 @@
+// ===========================================================================
+// fakeram_256x128.v  Plain-write simulation model of the macro
+// ===========================================================================
+
+// A write replaces the whole word. On a write cycle rd_out shows the word as
+// it was before the write. With ce_in low rd_out goes unknown.
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0]   rd_out;
+  input      [7:0]     addr_in;
+  input                we_in;
+  input      [127:0]   wd_in;
+  input                clk;
+  input                ce_in;
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
