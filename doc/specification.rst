@@ -355,8 +355,9 @@ Result          12          Partition     res_credit, one pulse per entry
 ==============  ==========  ============  ===================================
 
 Each holder resets its count to zero. A partition returns its eight request
-credits when its clear sweep after reset ends, and the top returns the twelve
-result credits once its own reset ends. A partition keeps a CLEAR command at the
+credits when its clear sweep after reset ends. The top returns the twelve
+result credits 16 cycles after its own reset ends, once the stretched partition
+reset is over, so that no credit pulse meets a partition in reset. A partition keeps a CLEAR command at the
 head of its input queue until its sweep ends, so the credit for CLEAR returns
 only then.
 
@@ -414,10 +415,10 @@ Index  Name                  Counts
 7      rows_spilled          Spill beats of type 1 and 2 transferred
 =====  ====================  ===============================================
 
-Top counters are read as they stand when READ_COUNTERS is decoded, with the
-command's own beat and decode already counted, so READ_COUNTERS reports itself
-and CLEAR leaves every top counter at zero. Beats are counted when they are
-accepted. The egress counters include only the rows that have left the ports by
+Top counters are read as they stand when READ_COUNTERS is decoded. A command
+acts on the counts of the beats before it. READ_COUNTERS is counted after its
+own response, and CLEAR is not counted, so a READ_COUNTERS right after CLEAR
+reads zero in every top counter. The egress counters include only the rows that have left the ports by
 that cycle, so after a CLEAR they can count rows of an earlier fragment that
 leave later.
 
@@ -475,9 +476,9 @@ rst_n must stay low for at least 4 cycles of a running clk_core, in functional
 mode. Within that time the synchronizer asserts, the root gates open, and every
 partition sees at least 8 reset edges. Rows in flight when rst_n falls are
 lost, and no result of them appears after reset. in_ready, out_valid and
-spill_valid are low from the second cycle after rst_n falls until the reset
-and the sweep have ended. Transfers in the first two cycles after rst_n falls
-may be lost.
+spill_valid are low from the third rising edge of clk_core at which rst_n is
+low until the reset and the sweep have ended. Transfers in the cycles before
+that may be lost.
 
 6.4 Scan
 --------

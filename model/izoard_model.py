@@ -410,14 +410,15 @@ class Filter:
         if len(lanes) > LANES:
             raise ValueError("a beat has at most four lanes")
         result = BeatResult()
-        self.count("beats")
 
         if beat_type in (BEAT_RIGHT, BEAT_LEFT):
+            self.count("beats")
             self.rows(beat_type, lanes, result)
         elif beat_type == BEAT_CONFIG:
             key = lanes[0][0] if lanes and lanes[0] is not None else 0
             self.decode(key & 0xFF, result)
         else:
+            self.count("beats")
             self.count("reserved_beats")
         return result
 
@@ -446,12 +447,12 @@ class Filter:
 
     def decode(self, code, result):
         if code not in (CMD_CLEAR, CMD_READ_COUNTERS):
+            self.count("beats")
             self.count("unknown_commands")
             return
 
-        # The command's own beat and decode are counted before it acts, so
-        # CLEAR leaves every counter at zero and READ_COUNTERS reports itself.
-        self.count("commands")
+        # A command acts on the counts of the beats before it. CLEAR is not
+        # counted itself, and READ_COUNTERS is counted after its response.
         if code == CMD_CLEAR:
             for partition in self.partitions:
                 partition.clear()
@@ -465,3 +466,5 @@ class Filter:
             Response(TOP_SOURCE, index, self.top_counters[name], index == last)
             for index, name in enumerate(TOP_COUNTERS)
         )
+        self.count("beats")
+        self.count("commands")

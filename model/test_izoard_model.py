@@ -454,7 +454,7 @@ def test_two_commands_back_to_back():
     assert all(response.value == 0 for response in second if response.source < 8)
 
     top = {model.TOP_COUNTERS[response.index]: response.value for response in second if response.source == 8}
-    assert top == {name: 0 for name in model.TOP_COUNTERS} | {"beats": 1, "commands": 1}
+    assert top == {name: 0 for name in model.TOP_COUNTERS}
 
 
 def test_response_beats():
@@ -483,10 +483,10 @@ def test_response_beats():
     emitted = sum(partition_values[8::10])
     spilled = sum(partition_values[3::10]) + sum(partition_values[9::10])
     assert top == {
-        "beats": 5 + 8 + 3,
+        "beats": 5 + 8 + 2,
         "right_rows": 20,
         "left_rows": 30,
-        "commands": 1,
+        "commands": 0,
         "reserved_beats": 1,
         "unknown_commands": 1,
         "rows_emitted": emitted,
@@ -507,8 +507,8 @@ def test_reserved_and_unknown():
     top = {model.TOP_COUNTERS[response.index]: response.value for response in result.responses if response.source == 8}
     assert top["reserved_beats"] == 1
     assert top["unknown_commands"] == 1
-    assert top["commands"] == 1
-    assert top["beats"] == 3
+    assert top["commands"] == 0
+    assert top["beats"] == 2
     assert outcomes(block.beat(BEAT_LEFT, [(key, 2)])) == [Outcome.LEFT_EMITTED]
 
 
