@@ -435,7 +435,9 @@ clk_core     1.0 ns    Every register, in functional and capture modes
 scan_clk     10 ns     Every scanned register, in shift mode only
 ===========  ========  =======================================================
 
-The functional clock path from the clk_core port to the root holds no state,
+The functional clock path from the clk_core port to the root holds no register.
+Its only state is the latch of the capture clock gate, whose enable is held high
+by scan_mode = 0 and which follows that enable on every low phase of clk_core,
 so no start state can stop the clock. In scan mode the root clock mux takes
 scan_clk while scan_en is high. When scan_en falls, the capture clock
 controller passes exactly two clk_core pulses, launch and capture, through a

@@ -1,0 +1,129 @@
+// ===========================================================================
+// izoard_merge_queue.sv  Result input register and egress merge queue
+// ===========================================================================
+
+module izoard_merge_queue
+  import izoard_pkg::*;
+#(
+  parameter int DEPTH = RESULT_CREDITS
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        credit_enable,
+
+  // Partition result port
+  input  logic        res_valid,
+  output logic        res_credit,
+  input  logic [1:0]  res_type,
+  input  logic [60:0] res_hash,
+  input  logic [31:0] res_row_id,
+
+  // Queue head
+  output logic        head_valid,
+  output logic [1:0]  head_type,
+  output logic [60:0] head_hash,
+  output logic [31:0] head_row_id,
+  input  logic        pop,
+
+  // Status
+  output logic        credits_pending
+);
+
+  localparam int WIDTH = 2 + 61 + 32;
+  localparam int COUNT = $clog2(DEPTH + 1);
+
+  logic             input_valid;
+  logic [WIDTH-1:0] input_data;
+  logic             bypass;
+  logic             stored;
+  logic             empty;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [COUNT-1:0] count;
+  logic [WIDTH-1:0] store [DEPTH];
+  logic [WIDTH-1:0] head;
+  logic [COUNT-1:0] pending;
+  logic             send;
+
+  // Result input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= {res_type, res_hash, res_row_id};
+  end
+
+  // Merge queue with one-hot pointers. The input register is written into
+  // the entry at the write pointer every cycle it holds a result, so the
+  // store enable does not wait for the egress choice. A result that finds the
+  // queue empty is offered from the input register and, if taken at once,
+  // leaves the write pointer where it was.
+  assign empty  = (count == '0);
+  assign bypass = empty && pop;
+  assign stored = input_valid && !bypass;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (input_valid && write_select[e]) begin
+        store[e] <= input_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= '0;
+    end else begin
+      if (stored) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop && !empty) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      count <= count + COUNT'(stored) - COUNT'(pop && !empty);
+    end
+  end
+
+  // Head, from the input register while the queue is empty
+  always_comb begin
+    head = {WIDTH{empty}} & input_data;
+    for (int e = 0; e < DEPTH; e++) begin
+      head = head | ({WIDTH{!empty && read_select[e]}} & store[e]);
+    end
+  end
+
+  assign head_valid = !empty || input_valid;
+  assign {head_type, head_hash, head_row_id} = head;
+
+  // Result credits, all of them owed after reset
+  assign send = (pending != '0) && credit_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= COUNT'(DEPTH);
+    end else begin
+      pending <= pending + COUNT'(pop) - COUNT'(send);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_credit <= 1'b0;
+    end else begin
+      res_credit <= send;
+    end
+  end
+
+  assign credits_pending = (pending != '0);
+
+  // Credit conservation
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((COUNT+1)'(count) + (COUNT+1)'(input_valid) + (COUNT+1)'(pending)) <= (COUNT+1)'(DEPTH));
+
+endmodule
