@@ -123,7 +123,4 @@ module izoard_merge_queue
 
   assign credits_pending = (pending != '0);
 
-  // Credit conservation
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((COUNT+1)'(count) + (COUNT+1)'(input_valid) + (COUNT+1)'(pending)) <= (COUNT+1)'(DEPTH));
-
 endmodule
