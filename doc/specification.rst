@@ -22,18 +22,20 @@ hardened partition ``izoard_partition`` (``u_partition_0`` to
 ``u_partition_7``). Each partition owns one eighth of the hash space and holds
 one Bloom filter macro and NB table bank macros.
 
-The levels and their sizes are listed below. Cell counts are the plan's; the
-measured counts are in the README.
+The levels and their sizes are listed below. The top's planned count was
+18,000 cells and is corrected to the 45,000 of the first synthesis, most of
+which is the queue storage of section 4. The measured counts are in the README.
 
 ============  ==================  =============  ========================================
 Level         Module              Planned cells  Macros
 ============  ==================  =============  ========================================
 Partition     izoard_partition    26,000         NB fakeram_256x128, 1 fakeram_256x64
-Top           izoard              18,000         8 izoard_partition
+Top           izoard              45,000         8 izoard_partition
 ============  ==================  =============  ========================================
 
-NB is the number of table banks in a partition. It may be 6 to 10 and is 8 in
-this revision, which gives 72 SRAM macros in the block.
+NB is the number of table banks in a partition. It may be 6 to 10. It is 8 in
+this revision, the count whose first synthesis (24,706 cells) came nearest
+26,000, which gives 72 SRAM macros in the block.
 
 2 Operation
 ===========
