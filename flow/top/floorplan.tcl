@@ -1,0 +1,182 @@
+# ===========================================================================
+# floorplan.tcl  Top-level outline, partition placement and ports
+# ===========================================================================
+
+source flow/top/config.tcl
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $::env(PARTITION_LEF)
+read_timing_views
+
+read_verilog $::env(TOP_NETLIST)
+link_design izoard
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The outline follows from the partition abstract and the top's own cells.
+#   height = 2 partition heights + spine + 2 edge margins
+#   width  = 4 partition widths + 3 gaps + west column + east column
+#   width  = 2 x height
+# Each column must hold its side's cells after scan, repair and the clock
+# tree at the column density. A side's share of the unnamed gates follows
+# its share of the named registers. Width that the 2:1 outline adds beyond
+# what the columns need is split between them; where the columns need more,
+# the die grows and the added height goes to the edge margins.
+set partition_master [[ord::get_db] findMaster izoard_partition]
+set partition_width  [expr {double([$partition_master getWidth]) / $dbu}]
+set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
+
+proc instance_side {name} {
+  foreach side {west east} {
+    foreach pattern [set ::${side}_modules] {
+      if {[string match $pattern $name]} {
+        return $side
+      }
+    }
+  }
+  return free
+}
+
+set side_area [dict create west 0.0 east 0.0 free 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set side [instance_side [$inst getName]]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict set side_area $side [expr {[dict get $side_area $side] + $area}]
+  }
+}
+set named_area [expr {[dict get $side_area west] + [dict get $side_area east]}]
+set cell_area  [tcl::mathop::+ {*}[dict values $side_area]]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+proc snap_near {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set row_span      [expr {4 * $partition_width + 3 * $gap_width}]
+set least_height  [expr {2 * $partition_height + $spine_width + 2 * $edge_margin}]
+set column_height [expr {$least_height - 2 * $core_margin}]
+foreach side {west east} {
+  set share [expr {[dict get $side_area $side] / $named_area}]
+  set needed($side) [expr {$cell_area * $share * $logic_growth / $column_fill / $column_height}]
+}
+set least_width [expr {max(2 * $least_height, $row_span + $needed(west) + $needed(east))}]
+
+set die_height  [snap_up [expr {$least_width / 2}] [expr {8 * $row_height}]]
+set die_width   [expr {2 * $die_height}]
+set spare       [expr {($die_width - $row_span - $needed(west) - $needed(east)) / 2}]
+set west_width  [snap_near [expr {$needed(west) + $spare}] $partition_step]
+set east_width  [expr {$die_width - $row_span - $west_width}]
+set edge_margin [expr {($die_height - 2 * $partition_height - $spine_width) / 2}]
+
+utl::info FLW 20 [format "outline: partition %.3f x %.3f um, top cells %.0f um2 (west %.0f, east %.0f, unnamed %.0f)" \
+  $partition_width $partition_height $cell_area [dict get $side_area west] [dict get $side_area east] [dict get $side_area free]]
+utl::info FLW 21 [format "outline: die %.2f x %.2f um, west column %.2f um (%.2f needed), east column %.2f um (%.2f needed), edge margin %.2f um" \
+  $die_width $die_height $west_width $needed(west) $east_width $needed(east) $edge_margin]
+
+initialize_floorplan \
+  -site      asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+apply_routing_layers
+
+# ---------------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------------
+
+# Upper row R0 with its pins on the south edge, lower row MX with its pins on
+# the north edge, so every partition faces the spine. Partitions 0 to 3 run
+# west to east in the upper row and 4 to 7 in the lower row.
+set lower_y [snap_near $edge_margin $row_height]
+set upper_y [snap_near [expr {$edge_margin + $partition_height + $spine_width}] $row_height]
+for {set column 0} {$column < 4} {incr column} {
+  set x [snap_near [expr {$west_width + $column * ($partition_width + $gap_width)}] $partition_step]
+  foreach {index y orientation} [list $column $upper_y R0 [expr {$column + 4}] $lower_y MX] {
+    place_macro -macro_name u_partition_$index -location [list $x $y] -orientation $orientation -exact
+    [$block findInst u_partition_$index] setPlacementStatus FIRM
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Rows and soft blockages
+# ---------------------------------------------------------------------------
+
+# The gaps between partitions in a row keep no rows at all, since pieces that
+# narrow get no tap.
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $row_min_width
+
+# Global placement keeps the logic in the two columns. The spine and the edge
+# strips take only the repeaters and clock buffers of repair and the tree.
+set row_west [expr {$west_width - $partition_halo}]
+set row_east [expr {$die_width - $east_width + $partition_halo}]
+set spine_low  [expr {$lower_y + $partition_height}]
+set spine_high $upper_y
+create_blockage -soft -region [list $row_west $spine_low $row_east $spine_high]
+create_blockage -soft -region [list $row_west $core_margin $row_east $lower_y]
+create_blockage -soft -region [list $row_west [expr {$upper_y + $partition_height}] $row_east [expr {$die_height - $core_margin}]]
+
+# ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+
+# Clocks enter the south edge below the middle gap of the lower row, which
+# leads straight up to the centre of the spine and the root clock gates.
+set middle_x [expr {$die_width / 2}]
+place_pin -pin_name clk_core -layer $clock_pin_layer -location [list [expr {$middle_x - 1.2}] 0] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer $clock_pin_layer -location [list [expr {$middle_x + 1.2}] 0] -force_to_die_boundary
+
+set ingress_ports {}
+set egress_ports  {}
+set south_ports   {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk_core scan_clk}} {
+    continue
+  }
+  switch -glob $name {
+    in_*    { lappend ingress_ports $name }
+    out_*   -
+    spill_* { lappend egress_ports $name }
+    default { lappend south_ports $name }
+  }
+}
+set_io_pin_constraint -pin_names $ingress_ports -region left:*
+set_io_pin_constraint -pin_names $egress_ports  -region right:*
+set_io_pin_constraint -pin_names $south_ports   -region bottom:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------------------
+# Taps and scan flops
+# ---------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $row_min_width
+
+# The capture controller and its gate stay off the chains, so the scanned
+# reset synchronizer can never suppress the capture pulses.
+set ::scan_exclude {*capture_control* *capture_gate*}
+source flow/scan/swap.tcl
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+report_design_area
+write_db  $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

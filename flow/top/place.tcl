@@ -1,0 +1,42 @@
+# ===========================================================================
+# place.tcl  Top-level placement around the fixed partitions
+# ===========================================================================
+
+source flow/top/config.tcl
+
+read_db $build_dir/2_power.odb
+read_timing_views
+read_constraints
+apply_routing_layers
+
+# ---------------------------------------------------------------------------
+# Global placement and scan chains
+# ---------------------------------------------------------------------------
+
+# The first pass is by wire length alone, so scan_en has no buffers yet when
+# the chains are stitched by location. The timed pass then places afresh
+# with the scan wires; from the first pass's places it came out 250 ps worse.
+global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+set ::scan_exclude    {*capture_control* *capture_gate*}
+set ::scan_chain_file $build_dir/scan_chains.txt
+source flow/scan/stitch.tcl
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+# ---------------------------------------------------------------------------
+# Repair and legalization
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+write_db  $build_dir/3_place.odb
+write_def $build_dir/3_place.def
