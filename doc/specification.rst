@@ -467,6 +467,10 @@ shift      scan_clk    scan_mode = 1, clock mux select = 1           scan_en, sc
 capture    clk_core    scan_mode = 1, scan_en = 0                    rst_n
 =========  ==========  ============================================  ============
 
+In shift mode every scanned register runs on scan_clk. The capture clock
+controller alone stays on clk_core, which is therefore also timed in shift mode
+at its functional period.
+
 6.3 Resets
 ----------
 

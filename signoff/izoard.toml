@@ -27,6 +27,19 @@ name = "capture"
 sdc  = ["constraints/izoard_capture.sdc"]
 
 # ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+# The capture clock controller runs on clk_core straight from the port in
+# every mode, shift included, so clk_core is timed in shift mode with the
+# limits that the specification sets for it in the other modes.
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["shift"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
