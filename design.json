@@ -23,7 +23,6 @@
     "rtl/partition/izoard_right_compare.sv",
     "rtl/partition/izoard_round_robin.sv",
     "rtl/partition/izoard_slot_match.sv",
-    "rtl/partition/izoard_staged_queue.sv",
     "rtl/top/izoard.sv",
     "rtl/top/izoard_capture_control.sv",
     "rtl/top/izoard_clock_root.sv",

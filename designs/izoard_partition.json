@@ -19,8 +19,7 @@
     "rtl/partition/izoard_result_queue.sv",
     "rtl/partition/izoard_right_compare.sv",
     "rtl/partition/izoard_round_robin.sv",
-    "rtl/partition/izoard_slot_match.sv",
-    "rtl/partition/izoard_staged_queue.sv"
+    "rtl/partition/izoard_slot_match.sv"
   ],
   "inc": [],
   "clocks": [

@@ -256,7 +256,10 @@ positive rate is 0.5%, and at the table capacity 3.8%.
 ----------
 
 The stages of a left row with a Bloom hit are listed below. Every long link is
-registered at both ends.
+registered at both ends. Each compare pipeline ends its cycle in registers of
+its own, beside the pipeline, and the bank queues are written from those
+registers in the next cycle, so that the wires across the bank band have a
+whole cycle.
 
 =======  ====================================================
 Stage    Work
@@ -269,10 +272,12 @@ P1       Partition input register
 P2       Input queue head, Bloom read issue
 P3       Bloom test, bank right-read queue write
 P4       Bank arbitration, right-set read issue
-P5       Right compare, bank distinct-read queue write
-P6       Bank arbitration, distinct-set read issue
-P7       Distinct compare and forward, insert queue write, result queue write
-P8       Result queue head, result link register
+P5       Right compare and forward, decision registered by the pipeline
+P6       Bank distinct-read queue write
+P7       Bank arbitration, distinct-set read issue
+P8       Distinct compare and forward, decision registered by the pipeline
+P9       Insert queue write, result queue write
+P10      Result queue head, result link register
 T5       Result input register, merge queue write
 T6       Lane packing, output register
 =======  ====================================================
@@ -317,7 +322,8 @@ granted. A skipped row needs the right slot but no macro access.
 
 Read data is valid for one cycle only, so a compare never stalls. A read is
 granted only when an entry is reserved in every queue that its outcome can
-write, counting the reads already granted whose outcome has not been written.
+write, counting the reads already granted and the decisions held in the write
+stage whose outcome has not been written.
 
 ==============  ===========================================================
 Read            Needs room in
@@ -336,12 +342,19 @@ partition, 3 in this revision.
 
 Back-to-back rows to one bucket must see the insert that the row before made.
 When a read is issued, its word address is compared with every insert of that
-bank that is queued and with the insert that the compare stage is deciding in
-the same cycle. The result is registered. In the compare cycle the registered
-read data is selected by bank and replaced by the youngest matching insert, so
-only the slot compares and the decision stay in that cycle. An insert queue
-entry holds the whole new word, so a later insert to the same bucket contains
-the earlier one.
+bank that is queued, with the insert held in the write stage, and with the
+insert that the compare stage is deciding in the same cycle. The matches are
+registered as an entry select. In the compare cycle the registered read data is
+selected by bank and replaced by the youngest matching insert, which comes from
+the selected queue entry or from the pipeline's own write-stage register, so
+only the slot compares and the decision stay in that cycle. Each queue entry
+carries a flag that marks the latest insert to its word, so at most one entry
+matches. An insert queue entry holds the whole new word, so a later insert to
+the same bucket contains the earlier one.
+
+With the fixed priority of this revision a read is granted only when its
+bank's insert queue is empty, so forwarding from an older queued entry does not
+occur. It serves a revision that lets a read win over a queued insert.
 
 4.5 Credits
 -----------
@@ -555,10 +568,13 @@ SRAM clock to output, 1.45 x typical  316
 Read bus wire from the bank           80
 Bank select and forward overlay       105
 Quotient compare, both slots          150
-Decision and insert data              125
+Decision into the write-stage register 125
 Setup, uncertainty and OCV            95
 Total                                 871
 ====================================  ======
+
+The decision ends in the write-stage registers beside the compare pipeline, so
+no bank queue counter or clock-gate enable waits on the compare.
 
 8.2 Ports
 ---------

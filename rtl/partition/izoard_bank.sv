@@ -23,27 +23,20 @@ module izoard_bank
   output logic [RIGHT_WIDTH-1:0]    right_head,
 
   // Distinct-read queue
-  input  logic                      distinct_write,
   input  logic                      distinct_push,
   input  logic [DISTINCT_WIDTH-1:0] distinct_entry,
   output logic [DISTINCT_WIDTH-1:0] distinct_head,
 
   // Insert queue
-  input  logic                      insert_write,
   input  logic                      insert_push,
   input  logic [7:0]                insert_address,
   input  logic [WORD-1:0]           insert_word,
-  output logic [1:0]                insert_write_index,
-  input  logic [3:0]                forward_select,
-  output logic [WORD-1:0]           forward_word,
 
   // Scheduling
   input  logic                      right_result_room,
   input  logic                      distinct_result_room,
   input  logic                      right_pending,
   input  logic                      distinct_pending,
-  input  logic [6:0]                right_compare_bucket,
-  input  logic [6:0]                distinct_compare_bucket,
   input  logic                      right_choice,
   input  logic                      distinct_choice,
   output logic                      right_eligible,
@@ -51,13 +44,9 @@ module izoard_bank
   output logic                      right_taken,
   output logic                      distinct_taken,
 
-  // Forwarding matches at issue
-  output logic                      right_forward_hit,
-  output logic [1:0]                right_forward_index,
-  output logic                      right_forward_compare,
-  output logic                      distinct_forward_hit,
-  output logic [1:0]                distinct_forward_index,
-  output logic                      distinct_forward_compare,
+  // Youngest queued insert to the word read in the compare stage
+  output logic                      forward_hit,
+  output logic [WORD-1:0]           forward_word,
 
   output logic                      idle,
 
@@ -70,24 +59,23 @@ module izoard_bank
 
   logic                      right_empty;
   logic                      distinct_empty;
-  // Reservation keeps the queue from overflowing, so full is not read
+  // Reservation keeps the queues from overflowing, so full is not read
   /* verilator lint_off UNUSEDSIGNAL */
   logic                      right_full;
+  logic                      distinct_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]                distinct_count;
   logic [2:0]                insert_count;
   logic                      insert_empty;
-  logic [3:0]                insert_valid;
-  logic [3:0][7:0]           insert_entry_address;
   logic [7:0]                insert_head_address;
   logic [WORD-1:0]           insert_head_word;
 
   logic                      right_skip;
   logic [6:0]                right_bucket;
   logic [6:0]                distinct_bucket;
-  logic                      insert_pending;
+  logic                      insert_compare;
   logic [2:0]                insert_reserved;
-  logic [1:0]                distinct_reserved;
+  logic [2:0]                distinct_reserved;
   logic                      insert_room;
   logic                      distinct_room;
 
@@ -95,8 +83,8 @@ module izoard_bank
   logic                      grant_distinct;
   logic                      grant_right;
 
-  logic [3:0]                right_match;
-  logic [3:0]                distinct_match;
+  logic                      match_enable;
+  logic [7:0]                match_address;
 
   // Request queues
   izoard_fifo #(
@@ -114,18 +102,18 @@ module izoard_bank
     .count     (right_count)
   );
 
-  izoard_staged_queue #(
+  izoard_fifo #(
     .WIDTH (DISTINCT_WIDTH),
     .DEPTH (2)
   ) u_distinct_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .write     (distinct_write),
     .push      (distinct_push),
     .push_data (distinct_entry),
     .pop       (distinct_taken),
     .head      (distinct_head),
     .empty     (distinct_empty),
+    .full      (distinct_full),
     .count     (distinct_count)
   );
 
@@ -135,7 +123,6 @@ module izoard_bank
   ) u_insert_queue (
     .clk           (clk),
     .rst_n         (rst_n),
-    .write         (insert_write),
     .push          (insert_push),
     .push_address  (insert_address),
     .push_word     (insert_word),
@@ -143,10 +130,9 @@ module izoard_bank
     .head_enable   (!sweep),
     .head_address  (insert_head_address),
     .head_word     (insert_head_word),
-    .entry_valid   (insert_valid),
-    .entry_address (insert_entry_address),
-    .write_index   (insert_write_index),
-    .forward_select (forward_select),
+    .match_enable  (match_enable),
+    .match_address (match_address),
+    .forward_hit   (forward_hit),
     .forward_word  (forward_word),
     .count         (insert_count),
     .empty         (insert_empty)
@@ -159,12 +145,13 @@ module izoard_bank
   assign right_bucket    = hash_bucket(right_head[ROW_WIDTH +: HASH_WIDTH], NB);
   assign distinct_bucket = hash_bucket(distinct_head[ROW_WIDTH +: HASH_WIDTH], NB);
 
-  // Reservation, counting the read in the compare stage
-  assign insert_pending    = side ? distinct_pending : right_pending;
-  assign insert_reserved   = insert_count + {2'b00, insert_pending};
-  assign distinct_reserved = distinct_count + {1'b0, right_pending};
+  // Reservation, counting the reads in the compare stage and the writes
+  // of the stage after it, which land in the queues at the end of this cycle
+  assign insert_compare    = side ? distinct_pending : right_pending;
+  assign insert_reserved   = insert_count + {2'b00, insert_compare} + {2'b00, insert_push};
+  assign distinct_reserved = {1'b0, distinct_count} + {2'b00, right_pending} + {2'b00, distinct_push};
   assign insert_room       = (insert_reserved < 3'(INSERT_LIMIT));
-  assign distinct_room     = (distinct_reserved < 2'd2);
+  assign distinct_room     = (distinct_reserved < 3'd2);
 
   assign right_eligible    = !right_empty && right_result_room && (side ? distinct_room : insert_room);
   assign distinct_eligible = !distinct_empty && distinct_result_room && insert_room;
@@ -185,35 +172,11 @@ module izoard_bank
   assign right_taken    = right_choice && (right_skip || grant_right);
   assign distinct_taken = grant_distinct;
 
-  // Forwarding matches against the queued inserts
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      right_match[i]    = insert_valid[i] && (insert_entry_address[i] == {1'b0, right_bucket});
-      distinct_match[i] = insert_valid[i] && (insert_entry_address[i] == {1'b1, distinct_bucket});
-    end
-  end
-
-  // Oldest first, so the youngest match wins. Age 4 wraps to the write
-  // pointer, which is the oldest entry of a full queue.
-  always_comb begin
-    right_forward_hit      = 1'b0;
-    right_forward_index    = '0;
-    distinct_forward_hit   = 1'b0;
-    distinct_forward_index = '0;
-    for (int age = 4; age >= 1; age--) begin
-      if (right_match[insert_write_index - 2'(age)]) begin
-        right_forward_hit   = 1'b1;
-        right_forward_index = insert_write_index - 2'(age);
-      end
-      if (distinct_match[insert_write_index - 2'(age)]) begin
-        distinct_forward_hit   = 1'b1;
-        distinct_forward_index = insert_write_index - 2'(age);
-      end
-    end
-  end
-
-  assign right_forward_compare    = right_pending && (right_compare_bucket == right_bucket);
-  assign distinct_forward_compare = distinct_pending && (distinct_compare_bucket == distinct_bucket);
+  // Forwarding from the queued inserts. Only the table that takes inserts
+  // on this side is matched: the right table in build, the distinct table
+  // in probe.
+  assign match_enable  = side ? distinct_choice : right_choice;
+  assign match_address = side ? {1'b1, distinct_bucket} : {1'b0, right_bucket};
 
   // Macro drive
   assign sram_chip_enable  = sweep || grant_insert || grant_distinct || grant_right;

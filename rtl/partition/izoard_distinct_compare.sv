@@ -18,21 +18,18 @@ module izoard_distinct_compare
   input  logic [NB-1:0]                     choice,
   input  logic [NB-1:0]                     taken,
   input  logic [NB-1:0][DISTINCT_WIDTH-1:0] head,
-  input  logic [NB-1:0]                     issue_forward_hit,
-  input  logic [NB-1:0][1:0]                issue_forward_index,
-  input  logic [NB-1:0]                     issue_forward_compare,
-  input  logic [NB-1:0][1:0]                issue_write_index,
 
   // Compare
   input  logic [NB-1:0][WORD-1:0]           read_data,
+  input  logic                              forward_hit,
   input  logic [WORD-1:0]                   forward_word,
   output logic                              valid,
   output logic [NB-1:0]                     bank,
-  output logic [6:0]                        bucket,
-  output logic [NB-1:0][3:0]                forward_select,
+
+  // Write stage
+  output logic                              write_valid,
 
   // Insert queue write
-  output logic [NB-1:0]                     insert_write,
   output logic [NB-1:0]                     insert_push,
   output logic [7:0]                        insert_address,
   output logic [WORD-1:0]                   insert_word,
@@ -48,19 +45,15 @@ module izoard_distinct_compare
 );
 
   logic [DISTINCT_WIDTH-1:0] entry_next;
-  logic [NB-1:0][3:0]        queue_select_next;
-  logic [NB-1:0][3:0]        compare_select_next;
+  logic [NB-1:0]             head_same;
+  logic                      last_match_next;
 
   logic [HASH_WIDTH-1:0]     hash;
   logic [ROW_WIDTH-1:0]      row;
-  logic [NB-1:0][3:0]        queue_select;
-  logic [NB-1:0][3:0]        compare_select;
-  logic                      forward_queue_hit;
-  logic                      forward_compare;
-  logic                      inserted;
+  logic [6:0]                bucket;
+  logic                      last_match;
 
-  logic                      forward_from_compare;
-  logic                      forward_hit;
+  logic                      last_hit;
   logic [QUOTIENT-1:0]       quotient;
   // The distinct table has no overflow flag, so the top bit is not read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -71,8 +64,16 @@ module izoard_distinct_compare
   logic                      duplicate;
   logic                      full;
   logic                      insert_any;
+  logic [WORD-1:0]           new_word;
 
-  // Issue select
+  logic [HASH_WIDTH-1:0]     write_hash;
+  logic [ROW_WIDTH-1:0]      write_row;
+  logic                      write_full;
+
+  // ------------------------------------------------------------------------
+  // Issue
+  // ------------------------------------------------------------------------
+
   always_comb begin
     entry_next = '0;
     for (int b = 0; b < NB; b++) begin
@@ -80,46 +81,41 @@ module izoard_distinct_compare
     end
   end
 
-  // Forward entry selects, one for a queued insert and one for the insert
-  // that the compare stage decides in the issue cycle
+  // Word match against the row in the compare stage, whose insert is
+  // decided this cycle. The bucket of every head is compared before the
+  // choice settles. The banks match their queued inserts and the one that
+  // the write stage pushes this cycle.
   always_comb begin
     for (int b = 0; b < NB; b++) begin
-      for (int i = 0; i < 4; i++) begin
-        queue_select_next[b][i]   = taken[b] && issue_forward_hit[b] && (issue_forward_index[b] == 2'(i));
-        compare_select_next[b][i] = taken[b] && issue_forward_compare[b] && (issue_write_index[b] == 2'(i));
-      end
+      head_same[b] = (hash_bucket(head[b][ROW_WIDTH +: HASH_WIDTH], NB) == bucket);
     end
   end
 
-  // Issue registers
+  assign last_match_next = valid && |(bank & head_same & choice);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid    <= 1'b0;
-      inserted <= 1'b0;
+      valid <= 1'b0;
     end else begin
-      valid    <= |taken;
-      inserted <= insert_any;
+      valid <= |taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank              <= taken;
-    hash              <= entry_next[ROW_WIDTH +: HASH_WIDTH];
-    row               <= entry_next[ROW_WIDTH-1:0];
-    queue_select      <= queue_select_next;
-    compare_select    <= compare_select_next;
-    forward_queue_hit <= |queue_select_next;
-    forward_compare   <= |compare_select_next;
+    bank       <= taken;
+    hash       <= entry_next[ROW_WIDTH +: HASH_WIDTH];
+    row        <= entry_next[ROW_WIDTH-1:0];
+    last_match <= last_match_next;
   end
 
   assign bucket = hash_bucket(hash, NB);
 
-  // Forward source: the insert pushed last cycle, else a queued one
-  assign forward_from_compare = forward_compare && inserted;
-  assign forward_hit          = forward_from_compare || forward_queue_hit;
-  assign forward_select       = forward_from_compare ? compare_select : queue_select;
-
+  // ------------------------------------------------------------------------
   // Compare
+  // ------------------------------------------------------------------------
+
+  // The write stage holds the insert decided in the cycle before
+  assign last_hit = last_match && (insert_push != '0);
   assign quotient = QUOTIENT'(hash_quotient(hash, NB));
 
   izoard_slot_match #(
@@ -128,6 +124,8 @@ module izoard_distinct_compare
   ) u_slot_match (
     .read_select  (bank),
     .read_data    (read_data),
+    .last_hit     (last_hit),
+    .last_word    (insert_word),
     .forward_hit  (forward_hit),
     .forward_word (forward_word),
     .quotient     (quotient),
@@ -136,23 +134,47 @@ module izoard_distinct_compare
     .slot_match   (slot_match)
   );
 
-  assign duplicate = |slot_match;
-  assign full      = &slot_valid;
+  assign duplicate  = |slot_match;
+  assign full       = &slot_valid;
+  assign insert_any = valid && !duplicate && !full;
 
-  // Decision
-  assign left_duplicate = valid && duplicate;
-  assign left_emitted   = valid && !duplicate && !full;
-  assign left_spill     = valid && !duplicate && full;
-  assign insert_any     = left_emitted;
+  assign new_word[SLOT-1:0]      = !slot_valid[0] ? {1'b1, quotient} : word[SLOT-1:0];
+  assign new_word[2*SLOT-1:SLOT] = slot_valid[0] ? {1'b1, quotient} : word[2*SLOT-1:SLOT];
+  assign new_word[2*SLOT]        = 1'b0;
 
-  assign insert_word[SLOT-1:0]      = !slot_valid[0] ? {1'b1, quotient} : word[SLOT-1:0];
-  assign insert_word[2*SLOT-1:SLOT] = slot_valid[0] ? {1'b1, quotient} : word[2*SLOT-1:SLOT];
-  assign insert_word[2*SLOT]        = 1'b0;
-  assign insert_address             = {1'b1, bucket};
-  assign insert_write               = {NB{valid}} & bank;
-  assign insert_push                = {NB{insert_any}} & bank;
+  // ------------------------------------------------------------------------
+  // Write stage
+  // ------------------------------------------------------------------------
 
-  assign result_push  = valid && !duplicate;
-  assign result_entry = {full ? RES_LEFT_SPILL : RES_EMIT, hash, row};
+  // Decisions end the compare cycle here, beside the pipeline. The bank
+  // queues, the result queue and the counters are written from these
+  // registers in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid    <= 1'b0;
+      insert_push    <= '0;
+      result_push    <= 1'b0;
+      left_duplicate <= 1'b0;
+    end else begin
+      write_valid    <= valid;
+      insert_push    <= {NB{insert_any}} & bank;
+      result_push    <= valid && !duplicate;
+      left_duplicate <= valid && duplicate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      write_hash     <= hash;
+      write_row      <= row;
+      write_full     <= full;
+      insert_address <= {1'b1, bucket};
+      insert_word    <= new_word;
+    end
+  end
+
+  assign left_emitted = result_push && !write_full;
+  assign left_spill   = result_push && write_full;
+  assign result_entry = {write_full ? RES_LEFT_SPILL : RES_EMIT, write_hash, write_row};
 
 endmodule

@@ -178,15 +178,11 @@ module izoard_partition
 
   logic [NB-1:0][RIGHT_WIDTH-1:0]    right_head;
   logic [NB-1:0][DISTINCT_WIDTH-1:0] distinct_head;
-  logic [NB-1:0]                     distinct_write;
   logic [NB-1:0]                     distinct_push;
   logic [DISTINCT_WIDTH-1:0]         distinct_entry;
-  logic [NB-1:0]                     insert_write;
   logic [NB-1:0]                     insert_push;
   logic [7:0]                        insert_address;
   logic [WORD-1:0]                   insert_word;
-  logic [NB-1:0][1:0]                insert_write_index;
-  logic [NB-1:0][WORD-1:0]           bank_forward_word;
   logic                              right_result_room;
   logic                              distinct_result_room;
   logic [NB-1:0]                     right_choice;
@@ -195,23 +191,15 @@ module izoard_partition
   logic [NB-1:0]                     distinct_eligible;
   logic [NB-1:0]                     right_taken;
   logic [NB-1:0]                     distinct_taken;
-  logic [NB-1:0]                     right_forward_hit;
-  logic [NB-1:0][1:0]                right_forward_index;
-  logic [NB-1:0]                     right_forward_compare;
-  logic [NB-1:0]                     distinct_forward_hit;
-  logic [NB-1:0][1:0]                distinct_forward_index;
-  logic [NB-1:0]                     distinct_forward_compare;
+  logic [NB-1:0]                     bank_forward_hit;
+  logic [NB-1:0][WORD-1:0]           bank_forward_word;
   logic [NB-1:0]                     bank_idle;
   logic [NB-1:0][WORD-1:0]           bank_read_data;
 
   logic                              right_valid;
   logic [NB-1:0]                     right_bank;
-  logic [6:0]                        right_bucket;
-  logic [NB-1:0][3:0]                right_forward_select;
   logic                              distinct_valid;
   logic [NB-1:0]                     distinct_bank;
-  logic [6:0]                        distinct_bucket;
-  logic [NB-1:0][3:0]                distinct_forward_select;
 
   for (genvar b = 0; b < NB; b++) begin : g_bank
     logic         sram_chip_enable;
@@ -227,49 +215,38 @@ module izoard_partition
       .NB           (NB),
       .INSERT_LIMIT (INSERT_LIMIT)
     ) u_bank (
-      .clk                      (clk_core),
-      .rst_n                    (leaf_rst_n[LEAF_BANK + b]),
-      .side                     (side),
-      .sweep                    (sweep),
-      .sweep_address            (sweep_address),
-      .right_push               (right_push[b]),
-      .right_entry              (right_entry),
-      .right_count              (right_count[b]),
-      .right_head               (right_head[b]),
-      .distinct_write           (distinct_write[b]),
-      .distinct_push            (distinct_push[b]),
-      .distinct_entry           (distinct_entry),
-      .distinct_head            (distinct_head[b]),
-      .insert_write             (insert_write[b]),
-      .insert_push              (insert_push[b]),
-      .insert_address           (insert_address),
-      .insert_word              (insert_word),
-      .insert_write_index       (insert_write_index[b]),
-      .forward_select           (right_forward_select[b] | distinct_forward_select[b]),
-      .forward_word             (bank_forward_word[b]),
-      .right_result_room        (right_result_room),
-      .distinct_result_room     (distinct_result_room),
-      .right_pending            (right_valid && right_bank[b]),
-      .distinct_pending         (distinct_valid && distinct_bank[b]),
-      .right_compare_bucket     (right_bucket),
-      .distinct_compare_bucket  (distinct_bucket),
-      .right_choice             (right_choice[b]),
-      .distinct_choice          (distinct_choice[b]),
-      .right_eligible           (right_eligible[b]),
-      .distinct_eligible        (distinct_eligible[b]),
-      .right_taken              (right_taken[b]),
-      .distinct_taken           (distinct_taken[b]),
-      .right_forward_hit        (right_forward_hit[b]),
-      .right_forward_index      (right_forward_index[b]),
-      .right_forward_compare    (right_forward_compare[b]),
-      .distinct_forward_hit     (distinct_forward_hit[b]),
-      .distinct_forward_index   (distinct_forward_index[b]),
-      .distinct_forward_compare (distinct_forward_compare[b]),
-      .idle                     (bank_idle[b]),
-      .sram_chip_enable         (sram_chip_enable),
-      .sram_write_enable        (sram_write_enable),
-      .sram_address             (sram_address),
-      .sram_write_data          (sram_write_data)
+      .clk                  (clk_core),
+      .rst_n                (leaf_rst_n[LEAF_BANK + b]),
+      .side                 (side),
+      .sweep                (sweep),
+      .sweep_address        (sweep_address),
+      .right_push           (right_push[b]),
+      .right_entry          (right_entry),
+      .right_count          (right_count[b]),
+      .right_head           (right_head[b]),
+      .distinct_push        (distinct_push[b]),
+      .distinct_entry       (distinct_entry),
+      .distinct_head        (distinct_head[b]),
+      .insert_push          (insert_push[b]),
+      .insert_address       (insert_address),
+      .insert_word          (insert_word),
+      .right_result_room    (right_result_room),
+      .distinct_result_room (distinct_result_room),
+      .right_pending        (right_valid && right_bank[b]),
+      .distinct_pending     (distinct_valid && distinct_bank[b]),
+      .right_choice         (right_choice[b]),
+      .distinct_choice      (distinct_choice[b]),
+      .right_eligible       (right_eligible[b]),
+      .distinct_eligible    (distinct_eligible[b]),
+      .right_taken          (right_taken[b]),
+      .distinct_taken       (distinct_taken[b]),
+      .forward_hit          (bank_forward_hit[b]),
+      .forward_word         (bank_forward_word[b]),
+      .idle                 (bank_idle[b]),
+      .sram_chip_enable     (sram_chip_enable),
+      .sram_write_enable    (sram_write_enable),
+      .sram_address         (sram_address),
+      .sram_write_data      (sram_write_data)
     );
 
     izoard_sram_256x128 u_sram (
@@ -312,7 +289,7 @@ module izoard_partition
   // Compare pipelines
   // ------------------------------------------------------------------------
 
-  logic [NB-1:0]             right_insert_write;
+  logic                      right_write_valid;
   logic [NB-1:0]             right_insert_push;
   logic [7:0]                right_insert_address;
   logic [WORD-1:0]           right_insert_word;
@@ -324,7 +301,7 @@ module izoard_partition
   logic                      event_left_matched;
   logic                      event_right_left_spill;
 
-  logic [NB-1:0]             distinct_insert_write;
+  logic                      distinct_write_valid;
   logic [NB-1:0]             distinct_insert_push;
   logic [7:0]                distinct_insert_address;
   logic [WORD-1:0]           distinct_insert_word;
@@ -334,87 +311,77 @@ module izoard_partition
   logic                      event_left_emitted;
   logic                      event_distinct_left_spill;
 
+  logic                      forward_hit;
   logic [WORD-1:0]           forward_word;
 
-  izoard_right_compare #(
-    .NB (NB)
-  ) u_right_compare (
-    .clk                   (clk_core),
-    .rst_n                 (leaf_rst_n[LEAF_PIPELINE]),
-    .side                  (side),
-    .choice                (right_choice),
-    .taken                 (right_taken),
-    .head                  (right_head),
-    .issue_forward_hit     (right_forward_hit),
-    .issue_forward_index   (right_forward_index),
-    .issue_forward_compare (right_forward_compare),
-    .issue_write_index     (insert_write_index),
-    .read_data             (bank_read_data),
-    .forward_word          (forward_word),
-    .valid                 (right_valid),
-    .bank                  (right_bank),
-    .bucket                (right_bucket),
-    .forward_select        (right_forward_select),
-    .distinct_write        (distinct_write),
-    .distinct_push         (distinct_push),
-    .distinct_entry        (distinct_entry),
-    .insert_write          (right_insert_write),
-    .insert_push           (right_insert_push),
-    .insert_address        (right_insert_address),
-    .insert_word           (right_insert_word),
-    .result_push           (right_result_push),
-    .result_entry          (right_result_entry),
-    .right_inserted        (event_right_inserted),
-    .right_duplicate       (event_right_duplicate),
-    .right_spill           (event_right_spill),
-    .left_matched          (event_left_matched),
-    .left_spill            (event_right_left_spill)
-  );
-
-  izoard_distinct_compare #(
-    .NB (NB)
-  ) u_distinct_compare (
-    .clk                   (clk_core),
-    .rst_n                 (leaf_rst_n[LEAF_PIPELINE]),
-    .choice                (distinct_choice),
-    .taken                 (distinct_taken),
-    .head                  (distinct_head),
-    .issue_forward_hit     (distinct_forward_hit),
-    .issue_forward_index   (distinct_forward_index),
-    .issue_forward_compare (distinct_forward_compare),
-    .issue_write_index     (insert_write_index),
-    .read_data             (bank_read_data),
-    .forward_word          (forward_word),
-    .valid                 (distinct_valid),
-    .bank                  (distinct_bank),
-    .bucket                (distinct_bucket),
-    .forward_select        (distinct_forward_select),
-    .insert_write          (distinct_insert_write),
-    .insert_push           (distinct_insert_push),
-    .insert_address        (distinct_insert_address),
-    .insert_word           (distinct_insert_word),
-    .result_push           (distinct_result_push),
-    .result_entry          (distinct_result_entry),
-    .left_duplicate        (event_left_duplicate),
-    .left_emitted          (event_left_emitted),
-    .left_spill            (event_distinct_left_spill)
-  );
-
-  // Only one table takes inserts at a time, right in build and distinct in
-  // probe, so the two pipelines share the insert and forward paths. A
-  // pipeline raises its forward entry select only on a hit, so the selects
-  // of both are merged without the side.
-  assign insert_write   = side ? distinct_insert_write : right_insert_write;
-  assign insert_push    = side ? distinct_insert_push : right_insert_push;
-  assign insert_address = side ? distinct_insert_address : right_insert_address;
-  assign insert_word    = side ? distinct_insert_word : right_insert_word;
-
+  // At most one bank raises its forward hit, for the read in a compare stage
   always_comb begin
     forward_word = '0;
     for (int b = 0; b < NB; b++) begin
       forward_word = forward_word | bank_forward_word[b];
     end
   end
+
+  assign forward_hit = |bank_forward_hit;
+
+  izoard_right_compare #(
+    .NB (NB)
+  ) u_right_compare (
+    .clk                (clk_core),
+    .rst_n              (leaf_rst_n[LEAF_PIPELINE]),
+    .side               (side),
+    .choice             (right_choice),
+    .taken              (right_taken),
+    .head               (right_head),
+    .read_data          (bank_read_data),
+    .forward_hit        (forward_hit),
+    .forward_word       (forward_word),
+    .valid              (right_valid),
+    .bank               (right_bank),
+    .write_valid        (right_write_valid),
+    .distinct_push      (distinct_push),
+    .distinct_entry     (distinct_entry),
+    .insert_push        (right_insert_push),
+    .insert_address     (right_insert_address),
+    .insert_word        (right_insert_word),
+    .result_push        (right_result_push),
+    .result_entry       (right_result_entry),
+    .right_inserted     (event_right_inserted),
+    .right_duplicate    (event_right_duplicate),
+    .right_spill        (event_right_spill),
+    .left_matched       (event_left_matched),
+    .left_spill         (event_right_left_spill)
+  );
+
+  izoard_distinct_compare #(
+    .NB (NB)
+  ) u_distinct_compare (
+    .clk                (clk_core),
+    .rst_n              (leaf_rst_n[LEAF_PIPELINE]),
+    .choice             (distinct_choice),
+    .taken              (distinct_taken),
+    .head               (distinct_head),
+    .read_data          (bank_read_data),
+    .forward_hit        (forward_hit),
+    .forward_word       (forward_word),
+    .valid              (distinct_valid),
+    .bank               (distinct_bank),
+    .write_valid        (distinct_write_valid),
+    .insert_push        (distinct_insert_push),
+    .insert_address     (distinct_insert_address),
+    .insert_word        (distinct_insert_word),
+    .result_push        (distinct_result_push),
+    .result_entry       (distinct_result_entry),
+    .left_duplicate     (event_left_duplicate),
+    .left_emitted       (event_left_emitted),
+    .left_spill         (event_distinct_left_spill)
+  );
+
+  // Only one table takes inserts at a time, right in build and distinct in
+  // probe, so the two pipelines share the insert bus to the banks
+  assign insert_push    = side ? distinct_insert_push : right_insert_push;
+  assign insert_address = side ? distinct_insert_address : right_insert_address;
+  assign insert_word    = side ? distinct_insert_word : right_insert_word;
 
   // ------------------------------------------------------------------------
   // Result queue and link
@@ -424,10 +391,14 @@ module izoard_partition
   logic [RESULT_WIDTH-1:0] response_entry;
   logic [3:0]              result_count;
   logic [4:0]              result_reserved;
+  logic [2:0]              result_in_flight;
   logic                    result_idle;
 
-  // Room for the reads in the compare stages and one more of each kind
-  assign result_reserved      = {1'b0, result_count} + {4'd0, right_valid} + {4'd0, distinct_valid};
+  // Room for the reads in the compare stages, the results in the write
+  // stages, and one more read of each kind
+  assign result_in_flight     = {2'b00, right_valid} + {2'b00, distinct_valid}
+                              + {2'b00, right_result_push} + {2'b00, distinct_result_push};
+  assign result_reserved      = {1'b0, result_count} + {2'b00, result_in_flight};
   assign right_result_room    = (result_reserved <= 5'd6);
   assign distinct_result_room = (result_reserved <= 5'd7);
   assign response_room        = (result_count != 4'd8);
@@ -477,7 +448,8 @@ module izoard_partition
   // Drain and idle status
   // ------------------------------------------------------------------------
 
-  assign pipeline_empty = (&bank_idle) && !bloom_busy && !right_valid && !distinct_valid;
+  assign pipeline_empty = (&bank_idle) && !bloom_busy && !right_valid && !distinct_valid
+                        && !right_write_valid && !distinct_write_valid;
 
   always_ff @(posedge clk_core) begin
     if (!leaf_rst_n[LEAF_RESULT]) begin

@@ -26,7 +26,7 @@ module izoard_partition_counters (
   logic              second_spill;
   logic [9:0][31:0]  counter;
 
-  // The late compare decisions are registered before they count
+  // Events are registered before they count
   assign event_pulse = {
     right_compare_left_spill || distinct_compare_left_spill,
     left_emitted,
@@ -62,6 +62,14 @@ module izoard_partition_counters (
     end
   end
 
-  assign read_value = counter[read_index];
+  // Indexes above the last counter read zero
+  always_comb begin
+    read_value = '0;
+    for (int i = 0; i < 10; i++) begin
+      if (read_index == 4'(i)) begin
+        read_value = counter[i];
+      end
+    end
+  end
 
 endmodule
