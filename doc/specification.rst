@@ -568,7 +568,7 @@ SRAM clock to output, 1.45 x typical  316
 Read bus wire from the bank           80
 Bank select and forward overlay       105
 Quotient compare, both slots          150
-Decision into the write-stage register 125
+Decision into the write register      125
 Setup, uncertainty and OCV            95
 Total                                 871
 ====================================  ======
