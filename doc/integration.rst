@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. integration.rst  Notes for chip integration
+.. ===========================================================================
+
+=============================
+Izoard-AJF Integration Notes
+=============================
+
+1 Hand-off
+==========
+
+Izoard-AJF is delivered as a hard macro of the top level ``izoard``, which holds
+eight copies of the hardened partition ``izoard_partition``. Both revisions are
+delivered, the base and stepping B. The views listed below are built by make
+from the repository and are not committed.
+
+==========================  ===================================================
+View                        Content
+==========================  ===================================================
+GDS                         The top merged with the partition layouts
+LEF                         Abstract of the top, with pins and obstructions
+Liberty                     Timing views of the top at SS, TT and FF
+Netlist                     The routed netlist of each level
+SPEF                        Extracted parasitics of each level
+SDC                         Constraints of each mode (func, shift, capture)
+Reports                     Timing and static IR drop of each level
+==========================  ===================================================
+
+The README states which of these are signed off.
+
+2 Clocks and reset
+==================
+
+clk_core runs at 1.0 GHz and is shared with the DFI side of the memory
+controllers. scan_clk runs at 100 MHz in scan shift only and is otherwise held
+low. There are no other clocks and no asynchronous clock crossings.
+
+rst_n is asynchronous and active low, and must stay low for at least 4 cycles
+of a running clk_core in functional mode. After rst_n rises, every partition
+clears its tables, and in_ready rises once the sweep has ended (282 cycles in
+the reset check). A beat may be offered in the first cycle in which in_ready is
+high.
+
+3 Port timing
+=============
+
+Port budgets count from the mean clock arrival at the block's registers, so the
+block's clock insertion delay is not taken from them. The budgets are listed
+below, with a BUFx4_ASAP7_75t_L driver and a 10 fF load on every port.
+
+==================================  =========================  ==========
+Ports                               Budget                     Edge
+==================================  =========================  ==========
+in_*                                Input delay 450 ps         West
+out_*, spill_*                      Output delay 400 ps        East
+rst_n, scan_mode                    Input delay 450 ps         South
+scan_in, scan_en, scan_out          3.0 ns in shift mode       South
+==================================  =========================  ==========
+
+4 Test
+======
+
+Scan is full mux-scan with chains that invert. A pattern is applied as follows.
+
+1. Set scan_mode high and keep it high for the whole test.
+2. Raise scan_en and shift with scan_clk.
+3. Stop scan_clk, then lower scan_en. The block passes exactly two clk_core
+   pulses, launch and capture, to its registers.
+4. Raise scan_en and shift the response out with scan_clk.
+
+The block has 100 chains. Chains 10k to 10k + 9 run through partition
+u_partition_k, and chains 80 to 99 hold the top's own registers. Every chain
+holds at most 990 flops, so the eight flops that stepping B adds keep every
+chain within 1,000.
+
+5 Power and layers
+==================
+
+The block has one supply, VDD, and one ground, VSS, at 0.63 V at the slow
+corner. The top's grid is a mesh on M8 and M9, fed from bump points on M9 on a
+40 um lattice for each net, with straps on M6 and M7 down to the partitions'
+M5 supply pins. Signals use M1 to M7, and M8 and M9 carry power only. The
+static IR-drop limit of 2.5% per rail is shared as 1.8% at the top and 0.7%
+inside a partition.
+
+6 Outline
+=========
+
+The top is a 2:1 rectangle of 777.6 x 388.8 um, derived in the top floorplan
+script from the partition's size and the two columns of top logic. Ingress
+ports stand on the west edge, egress and spill ports on the east edge, and
+clock, reset and scan ports on the south edge.
