@@ -52,8 +52,8 @@ lint:
 	verilator --lint-only --top-module izoard -Mdir $(CI_DIR)/lint/top \
 	  $(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP) sim/fakeram_256x128.v sim/fakeram_256x64.v $(wildcard sim/cells/*.v)
 
-# The bench with its mutants, as the sign-off command runs them
-BENCH_CHECKS ?= lock,design,bench,mutants
+# The bench with coverage and mutants, as the sign-off command runs them
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench
 bench:
