@@ -225,3 +225,20 @@ with their fixes, in the same form as above.
        controller's flops (section 6.1).
      - Capture simulation with zeros in the scanned reset synchronizer flops
        (planned).
+   * - DR-17
+     - Between query fragments the partitions' root clock gates close, but
+       the top's own 19,000 flops stay on the free-running clock. On the
+       synthesized netlists the idle window then draws 29% to 48% of the
+       workload's busy power, against a limit of 15%.
+     - Serious
+     - Three region clock gates on the top's root clock (ingress, egress,
+       counters) with load enables on every data register, so that only 26
+       flops stay clocked in idle (section 6.1). The change was reviewed as
+       an architecture change: the ingress gate opens in the cycle in which
+       in_valid rises, which leaves 380 ps of enable slack at ideal clocks
+       and less once the gate is clocked ahead of its registers, and the
+       top side has two gate levels against one on the partition side.
+     - Idle-power script (0.1% of full load on the synthesized netlists);
+       four-state reset check (gates open in reset); every bench run;
+       sign-off gating slack and the clock skew script for the two cases of
+       the review.

@@ -469,6 +469,18 @@ in reset, while the partition reset is stretched, while that partition has
 requests queued, request credits outstanding or result credits to return, and
 until stat_idle has read high for 8 cycles with nothing outstanding.
 
+The top's own registers sit behind three region clock gates on the root clock,
+so that the top draws almost no clock power between query fragments. The
+ingress gate covers ingress, hash, crossbar and request links, and opens in the
+cycle in which in_valid rises, since the ingress register must take the beat at
+once. The egress gate covers the merge queues, lane packer and spill lane, and
+is open while any root clock gate is open or the egress holds anything. The
+counter gate covers the top counters and is open while an event or response is
+pending. All three are open while the top is in reset. Inside the regions,
+synthesis infers further clock gates from the registers' load enables. Only the
+reset synchronizer, the root gate control and the capture clock controller, 26
+flops in all, stay on the free-running clock.
+
 6.2 Modes
 ---------
 

@@ -69,6 +69,46 @@ module izoard
   );
 
   // ---------------------------------------------------------------------------
+  // Clocks of the west side, the east side and the counters
+  // ---------------------------------------------------------------------------
+
+  // Each side, and the counters, run on a gate of the root clock that closes
+  // when nothing is offered, held or owed there. The west gate opens in the
+  // cycle in which a beat is offered, because the ingress register must take
+  // it at once. The east gate stays open while any partition clock runs,
+  // since a partition can only send a result or a credit pulse on its own
+  // clock edge.
+  logic clk_west;
+  logic clk_east;
+  logic clk_counters;
+  logic west_enable;
+  logic east_enable;
+  logic counters_enable;
+  logic ingress_busy;
+  logic egress_busy;
+
+  izoard_clock_gate u_west_gate (
+    .clk         (clk_root),
+    .enable      (west_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_west)
+  );
+
+  izoard_clock_gate u_east_gate (
+    .clk         (clk_root),
+    .enable      (east_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_east)
+  );
+
+  izoard_clock_gate u_counters_gate (
+    .clk         (clk_root),
+    .enable      (counters_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_counters)
+  );
+
+  // ---------------------------------------------------------------------------
   // Ingress and hash
   // ---------------------------------------------------------------------------
 
@@ -97,7 +137,7 @@ module izoard
   logic         stall;
 
   izoard_ingress u_ingress (
-    .clk             (clk_root),
+    .clk             (clk_west),
     .rst_n           (top_rst_n),
     .port_rst_n      (port_rst_n),
     .in_valid        (in_valid),
@@ -114,13 +154,14 @@ module izoard
     .beat_row_id     (beat_row_id),
     .hash_config     (hash_config),
     .clear_leave     (clear_leave),
-    .drained         (drained)
+    .drained         (drained),
+    .busy            (ingress_busy)
   );
 
   izoard_hash #(
     .PARTITIONS (PARTITIONS)
   ) u_hash (
-    .clk                (clk_root),
+    .clk                (clk_west),
     .rst_n              (top_rst_n),
     .beat_valid         (beat_valid),
     .beat_ready         (beat_ready),
@@ -164,7 +205,7 @@ module izoard
     .PARTITIONS (PARTITIONS),
     .DEPTH      (8)
   ) u_crossbar (
-    .clk              (clk_root),
+    .clk              (clk_west),
     .rst_n            (top_rst_n),
     .hash_valid       (hash_valid),
     .hash_type        (hash_type),
@@ -188,7 +229,7 @@ module izoard
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_link
     izoard_request_link u_request_link (
-      .clk          (clk_root),
+      .clk          (clk_west),
       .rst_n        (top_rst_n),
       .nonempty     (queue_nonempty[k]),
       .head_type    (queue_type[k]),
@@ -206,6 +247,8 @@ module izoard
 
   assign drained = (&credits_home) && !(|queue_nonempty);
 
+  assign west_enable = !port_rst_n || in_valid || ingress_busy || hash_valid || (|link_busy);
+
   // ---------------------------------------------------------------------------
   // Result links and merge queues
   // ---------------------------------------------------------------------------
@@ -222,10 +265,11 @@ module izoard
   logic [PARTITIONS-1:0] lane_pop;
   logic [PARTITIONS-1:0] spill_pop;
   logic [PARTITIONS-1:0] credits_pending;
+  logic [PARTITIONS-1:0] merge_busy;
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_merge
     izoard_merge_queue u_merge_queue (
-      .clk             (clk_root),
+      .clk             (clk_east),
       .rst_n           (top_rst_n),
       .credit_enable   (credit_enable),
       .res_valid       (res_valid[k]),
@@ -238,7 +282,8 @@ module izoard
       .head_hash       (head_hash[k]),
       .head_row_id     (head_row_id[k]),
       .pop             (lane_pop[k] || spill_pop[k]),
-      .credits_pending (credits_pending[k])
+      .credits_pending (credits_pending[k]),
+      .busy            (merge_busy[k])
     );
   end
 
@@ -252,11 +297,14 @@ module izoard
   logic [31:0] response_value;
   logic [31:0] response_row_id;
   logic        response_pop;
+  logic        packer_busy;
+  logic        spill_busy;
+  logic        counters_active;
 
   izoard_lane_packer #(
     .PARTITIONS (PARTITIONS)
   ) u_lane_packer (
-    .clk         (clk_root),
+    .clk         (clk_east),
     .rst_n       (top_rst_n),
     .port_rst_n  (port_rst_n),
     .head_valid  (head_valid),
@@ -266,13 +314,14 @@ module izoard
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_row_id  (out_row_id),
-    .transferred (emitted)
+    .transferred (emitted),
+    .busy        (packer_busy)
   );
 
   izoard_spill_lane #(
     .PARTITIONS (PARTITIONS)
   ) u_spill_lane (
-    .clk             (clk_root),
+    .clk             (clk_east),
     .rst_n           (top_rst_n),
     .port_rst_n      (port_rst_n),
     .head_valid      (head_valid),
@@ -289,11 +338,12 @@ module izoard
     .spill_type      (spill_type),
     .spill_key       (spill_key),
     .spill_row_id    (spill_row_id),
-    .spilled         (spilled)
+    .spilled         (spilled),
+    .busy            (spill_busy)
   );
 
   izoard_counters u_counters (
-    .clk                (clk_root),
+    .clk                (clk_counters),
     .rst_n              (top_rst_n),
     .leave              (leave),
     .hash_type          (hash_type),
@@ -303,9 +353,12 @@ module izoard
     .hash_read_counters (hash_read_counters),
     .hash_unknown       (hash_unknown),
     .hash_reserved      (hash_reserved),
+    .hash_valid         (hash_valid),
+    .egress_valid       ((|out_valid) || spill_valid),
     .emitted            (emitted),
     .spilled            (spilled),
     .busy               (counters_busy),
+    .active             (counters_active),
     .response_valid     (response_valid),
     .response_value     (response_value),
     .response_row_id    (response_row_id),
@@ -333,6 +386,13 @@ module izoard
     .stat_idle       (stat_idle),
     .gate_enable     (gate_enable)
   );
+
+  // East side and counter enables. The counters take each beat as it leaves
+  // the hash register and each egress transfer, and the spill lane takes
+  // their response beats.
+  assign egress_busy     = (|merge_busy) || packer_busy || spill_busy;
+  assign east_enable     = !port_rst_n || (|gate_enable) || egress_busy || counters_busy;
+  assign counters_enable = !port_rst_n || hash_valid || (|out_valid) || spill_valid || counters_active;
 
   izoard_clock_gate u_partition_gate_0 (
     .clk         (clk_root),
@@ -547,6 +607,6 @@ module izoard
   );
 
   // The top's own chains are stitched at scan insertion
-  assign scan_out[SCAN_CHAINS-1:TOP_CHAIN_FIRST] = scan_in[SCAN_CHAINS-1:TOP_CHAIN_FIRST];
+  assign scan_out[SCAN_CHAINS-1:TOP_CHAIN_FIRST] = '0;
 
 endmodule

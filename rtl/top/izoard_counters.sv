@@ -18,12 +18,15 @@ module izoard_counters
   input  logic        hash_unknown,
   input  logic        hash_reserved,
 
-  // Egress transfers
+  // Egress offers and transfers
+  input  logic        hash_valid,
+  input  logic        egress_valid,
   input  logic [2:0]  emitted,
   input  logic        spilled,
 
   // Response source
   output logic        busy,
+  output logic        active,
   output logic        response_valid,
   output logic [31:0] response_value,
   output logic [31:0] response_row_id,
@@ -35,6 +38,7 @@ module izoard_counters
   logic [31:0]      counter [TOP_COUNTERS];
   logic [31:0]      counter_next [TOP_COUNTERS];
   logic [31:0]      snapshot [TOP_COUNTERS];
+  logic [2:0]       increment [TOP_COUNTERS];
   logic [2:0]       row_count;
   logic             clear;
   logic             beat_inc;
@@ -45,6 +49,8 @@ module izoard_counters
   logic             unknown_inc;
   logic [2:0]       emitted_inc;
   logic             spilled_inc;
+  logic             counting;
+  logic             sample;
   logic [INDEX-1:0] index;
   logic             last;
 
@@ -53,7 +59,12 @@ module izoard_counters
 
   // Events are registered and counted one cycle later. A command reads and
   // clears the counts of the events before it, and a CLEAR beat is not
-  // counted itself.
+  // counted itself. The event register loads while a beat or an egress
+  // transfer is offered and until its last event is counted.
+  assign counting = beat_inc || (right_inc != '0) || (left_inc != '0) || command_inc
+                 || reserved_inc || unknown_inc || (emitted_inc != '0) || spilled_inc;
+  assign sample   = hash_valid || egress_valid || counting;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_inc     <= 1'b0;
@@ -64,7 +75,7 @@ module izoard_counters
       unknown_inc  <= 1'b0;
       emitted_inc  <= '0;
       spilled_inc  <= 1'b0;
-    end else begin
+    end else if (sample) begin
       beat_inc     <= leave && !hash_clear;
       right_inc    <= (leave && (hash_type == REQ_RIGHT)) ? row_count : 3'd0;
       left_inc     <= (leave && (hash_type == REQ_LEFT)) ? row_count : 3'd0;
@@ -77,21 +88,25 @@ module izoard_counters
   end
 
   always_comb begin
-    counter_next[0] = counter[0] + 32'(beat_inc);
-    counter_next[1] = counter[1] + 32'(right_inc);
-    counter_next[2] = counter[2] + 32'(left_inc);
-    counter_next[3] = counter[3] + 32'(command_inc);
-    counter_next[4] = counter[4] + 32'(reserved_inc);
-    counter_next[5] = counter[5] + 32'(unknown_inc);
-    counter_next[6] = counter[6] + 32'(emitted_inc);
-    counter_next[7] = counter[7] + 32'(spilled_inc);
+    increment[0] = 3'(beat_inc);
+    increment[1] = right_inc;
+    increment[2] = left_inc;
+    increment[3] = 3'(command_inc);
+    increment[4] = 3'(reserved_inc);
+    increment[5] = 3'(unknown_inc);
+    increment[6] = emitted_inc;
+    increment[7] = 3'(spilled_inc);
+    for (int i = 0; i < TOP_COUNTERS; i++) begin
+      counter_next[i] = counter[i] + 32'(increment[i]);
+    end
   end
 
+  // Each counter loads only on its own event or a clear
   always_ff @(posedge clk) begin
     for (int i = 0; i < TOP_COUNTERS; i++) begin
       if (!rst_n || clear) begin
         counter[i] <= '0;
-      end else begin
+      end else if (increment[i] != '0) begin
         counter[i] <= counter_next[i];
       end
     end
@@ -122,5 +137,6 @@ module izoard_counters
   assign response_value  = snapshot[index];
   assign response_row_id = {4'd8, 4'(index), 23'd0, last};
   assign busy            = response_valid;
+  assign active          = counting || response_valid;
 
 endmodule

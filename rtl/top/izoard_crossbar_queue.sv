@@ -31,6 +31,7 @@ module izoard_crossbar_queue #(
   logic [POINTER-1:0]    read_pointer;
   logic [COUNT-1:0]      count;
   logic [COUNT-1:0]      count_next;
+  logic                  pushed;
   logic [2:0]            write_count;
   logic [1:0]            rank [4];
   logic [1:0]            column_rank;
@@ -84,8 +85,9 @@ module izoard_crossbar_queue #(
   assign head_data = store_data[read_pointer];
   assign nonempty  = (count != '0);
 
-  // Pointers, count and room
-  assign count_next = count + (write ? COUNT'(write_count) : COUNT'(0)) - COUNT'(pop);
+  // Pointers, count and room, loaded together when a row comes or goes
+  assign pushed     = write && need[1];
+  assign count_next = count + (pushed ? COUNT'(write_count) : COUNT'(0)) - COUNT'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,14 +95,10 @@ module izoard_crossbar_queue #(
       read_pointer  <= '0;
       count         <= '0;
       room          <= '1;
-    end else begin
-      if (write) begin
-        write_pointer <= write_pointer + POINTER'(write_count);
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-      count <= count_next;
+    end else if (pushed || pop) begin
+      write_pointer <= write_pointer + (pushed ? POINTER'(write_count) : POINTER'(0));
+      read_pointer  <= read_pointer + POINTER'(pop);
+      count         <= count_next;
       for (int n = 1; n <= 4; n++) begin
         room[n] <= (count_next <= COUNT'(DEPTH - n));
       end

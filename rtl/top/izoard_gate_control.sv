@@ -18,9 +18,13 @@ module izoard_gate_control #(
 
   logic [PARTITIONS-1:0]  stat_idle_q;
   logic [PARTITIONS-1:0]  quiet;
+  logic [PARTITIONS-1:0]  settled;
+  logic [PARTITIONS-1:0]  gate_enable_next;
+  logic                   update;
   logic [COUNT_WIDTH-1:0] idle_count [PARTITIONS];
 
-  // Status input register
+  // Status input register. It loads every cycle, so that the long wire from
+  // the partition meets a plain flop input.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_idle_q <= '0;
@@ -31,23 +35,32 @@ module izoard_gate_control #(
 
   assign quiet = stat_idle_q & ~busy;
 
-  // Idle time and gate enable
-  always_ff @(posedge clk) begin
+  // The idle count stops at zero while a partition works and at
+  // IDLE_CYCLES once it is idle, and the gate enable follows it
+  always_comb begin
     for (int k = 0; k < PARTITIONS; k++) begin
-      if (!rst_n || !quiet[k]) begin
-        idle_count[k] <= '0;
-      end else if (idle_count[k] != COUNT_WIDTH'(IDLE_CYCLES)) begin
-        idle_count[k] <= idle_count[k] + 1'b1;
-      end
+      settled[k]          = quiet[k] ? (idle_count[k] == COUNT_WIDTH'(IDLE_CYCLES)) : (idle_count[k] == '0);
+      gate_enable_next[k] = !partition_rst_n[k] || !quiet[k] || (idle_count[k] != COUNT_WIDTH'(IDLE_CYCLES));
     end
   end
 
+  // Idle counts and enables load together, and only while one of them moves
+  assign update = !(&settled) || (gate_enable_next != gate_enable);
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < PARTITIONS; k++) begin
-      if (!rst_n) begin
-        gate_enable[k] <= 1'b1;
-      end else begin
-        gate_enable[k] <= !partition_rst_n[k] || !quiet[k] || (idle_count[k] != COUNT_WIDTH'(IDLE_CYCLES));
+    if (!rst_n) begin
+      gate_enable <= '1;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        idle_count[k] <= '0;
+      end
+    end else if (update) begin
+      gate_enable <= gate_enable_next;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (!quiet[k]) begin
+          idle_count[k] <= '0;
+        end else if (idle_count[k] != COUNT_WIDTH'(IDLE_CYCLES)) begin
+          idle_count[k] <= idle_count[k] + 1'b1;
+        end
       end
     end
   end

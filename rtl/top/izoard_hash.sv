@@ -112,7 +112,7 @@ module izoard_hash
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load && beat_valid) begin
       hash_type          <= request_type;
       hash_command       <= command;
       hash_clear         <= clear;

@@ -28,13 +28,16 @@ module izoard_ingress
   // Command and drain state
   input  logic         hash_config,
   input  logic         clear_leave,
-  input  logic         drained
+  input  logic         drained,
+  output logic         busy
 );
 
   localparam int BEAT_WIDTH = 2 + 4 + 256 + 128;
 
   logic                  accept;
   logic                  take;
+  logic                  main_load;
+  logic                  skid_load;
   logic                  main_free;
   logic                  main_valid;
   logic                  skid_valid;
@@ -52,6 +55,11 @@ module izoard_ingress
   assign take      = main_valid && beat_ready;
   assign main_free = !main_valid || take;
 
+  // The data registers load only while a beat can arrive. They are
+  // qualified by in_ready rather than in_valid, so that the port's late
+  // input reaches no clock gate enable.
+  assign main_load = main_free && (skid_valid || in_ready);
+
   // Main register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,13 +70,14 @@ module izoard_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (main_free) begin
+    if (main_load) begin
       main_beat <= skid_valid ? skid_beat : port_beat;
     end
   end
 
   // Skid register
   assign skid_valid_next = !main_free && (skid_valid || accept);
+  assign skid_load       = !skid_valid && !main_free && in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +88,7 @@ module izoard_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
+    if (skid_load) begin
       skid_beat <= port_beat;
     end
   end
@@ -112,5 +121,8 @@ module izoard_ingress
       in_ready <= !skid_valid_next && !config_accept && !config_ahead && !hold;
     end
   end
+
+  // Anything held or owed here keeps the clock of the west side running
+  assign busy = main_valid || skid_valid || hold || !in_ready;
 
 endmodule

@@ -23,7 +23,8 @@ module izoard_lane_packer
   output logic [127:0]          out_row_id,
 
   // Rows transferred this cycle
-  output logic [2:0]            transferred
+  output logic [2:0]            transferred,
+  output logic                  busy
 );
 
   localparam int POINTER = $clog2(PARTITIONS);
@@ -78,11 +79,11 @@ module izoard_lane_packer
     end
   end
 
-  // Priority pointer
+  // Priority pointer, moved on when rows are packed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first <= '0;
-    end else if (load) begin
+    end else if (load && lane_valid[0]) begin
       first <= first + 1'b1;
     end
   end
@@ -97,15 +98,19 @@ module izoard_lane_packer
   end
 
   // Held as the complement, so the kit's inverted flip-flop output drives
-  // the port directly
+  // the port directly. A lane loads only with a row, and an idle lane keeps
+  // its last row ID.
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_row_id_n <= ~{lane_row_id[3], lane_row_id[2], lane_row_id[1], lane_row_id[0]};
+    for (int j = 0; j < 4; j++) begin
+      if (load && lane_valid[j]) begin
+        out_row_id_n[32*j +: 32] <= ~lane_row_id[j];
+      end
     end
   end
 
   assign out_row_id = ~out_row_id_n;
 
   assign transferred = out_ready ? (3'(out_valid[0]) + 3'(out_valid[1]) + 3'(out_valid[2]) + 3'(out_valid[3])) : 3'd0;
+  assign busy        = |out_valid;
 
 endmodule

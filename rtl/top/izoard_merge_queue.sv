@@ -26,7 +26,8 @@ module izoard_merge_queue
   input  logic        pop,
 
   // Status
-  output logic        credits_pending
+  output logic        credits_pending,
+  output logic        busy
 );
 
   localparam int WIDTH = 2 + 61 + 32;
@@ -44,8 +45,9 @@ module izoard_merge_queue
   logic [WIDTH-1:0] head;
   logic [COUNT-1:0] pending;
   logic             send;
+  logic             update;
 
-  // Result input register
+  // Result input register, whose data loads with a result only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -55,7 +57,9 @@ module izoard_merge_queue
   end
 
   always_ff @(posedge clk) begin
-    input_data <= {res_type, res_hash, res_row_id};
+    if (res_valid) begin
+      input_data <= {res_type, res_hash, res_row_id};
+    end
   end
 
   // Merge queue with one-hot pointers. The input register is written into
@@ -75,22 +79,6 @@ module izoard_merge_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_select <= DEPTH'(1);
-      read_select  <= DEPTH'(1);
-      count        <= '0;
-    end else begin
-      if (stored) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-      end
-      if (pop && !empty) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      count <= count + COUNT'(stored) - COUNT'(pop && !empty);
-    end
-  end
-
   // Head, from the input register while the queue is empty
   always_comb begin
     head = {WIDTH{empty}} & input_data;
@@ -105,22 +93,31 @@ module izoard_merge_queue
   // Result credits, all of them owed after reset
   assign send = (pending != '0) && credit_enable;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= COUNT'(DEPTH);
-    end else begin
-      pending <= pending + COUNT'(pop) - COUNT'(send);
-    end
-  end
+  // Pointers, count and credits, loaded together while a result or a credit
+  // moves
+  assign update = input_valid || pop || send || res_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_credit <= 1'b0;
-    end else begin
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= '0;
+      pending      <= COUNT'(DEPTH);
+      res_credit   <= 1'b0;
+    end else if (update) begin
+      if (stored) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop && !empty) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      count      <= count + COUNT'(stored) - COUNT'(pop && !empty);
+      pending    <= pending + COUNT'(pop) - COUNT'(send);
       res_credit <= send;
     end
   end
 
   assign credits_pending = (pending != '0);
+  assign busy            = input_valid || !empty || credits_pending || res_credit;
 
 endmodule

@@ -29,12 +29,14 @@ module izoard_request_link
   localparam int COUNT = $clog2(REQUEST_CREDITS + 1);
 
   logic             credit_in;
+  logic             update;
   logic [COUNT-1:0] credits;
   logic [1:0]       type_n;
   logic [60:0]      hash_n;
   logic [31:0]      row_id_n;
 
-  // Credit input register
+  // Credit input register. It loads every cycle, so that the long wire from
+  // the partition meets a plain flop input.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
@@ -45,20 +47,16 @@ module izoard_request_link
 
   assign pop = nonempty && ((credits != '0) || credit_in);
 
-  // Credit count, zero after reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= '0;
-    end else begin
-      credits <= credits + COUNT'(credit_in) - COUNT'(pop);
-    end
-  end
+  // Credit count, zero after reset, and link valid, loaded only while a
+  // credit or a request moves
+  assign update = credit_in || pop || req_valid;
 
-  // Link register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credits   <= '0;
       req_valid <= 1'b0;
-    end else begin
+    end else if (update) begin
+      credits   <= credits + COUNT'(credit_in) - COUNT'(pop);
       req_valid <= pop;
     end
   end

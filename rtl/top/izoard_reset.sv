@@ -15,6 +15,7 @@ module izoard_reset #(
 
   logic       reset_sync_n;
   logic [3:0] stretch;
+  logic       stretch_update;
 
   // Synchronizer and top reset register
   izoard_sync u_reset_sync (
@@ -31,26 +32,25 @@ module izoard_reset #(
   // ports go quiet one cycle sooner.
   assign port_rst_n = reset_sync_n && top_rst_n;
 
-  // Stretch count, saturating at 15
-  always_ff @(posedge clk) begin
-    if (!top_rst_n) begin
-      stretch <= '0;
-    end else if (stretch != 4'd15) begin
-      stretch <= stretch + 4'd1;
-    end
-  end
+  // Stretch count, saturating at 15, partition resets released 8 cycles
+  // after the top reset, and the result credit start. They load together
+  // from the top reset until the credits start, and then hold. Result
+  // credits start once every partition is out of reset and has registered
+  // its reset pin, so no credit pulse meets a partition in reset.
+  assign stretch_update = !top_rst_n || !credit_enable;
 
-  // Partition resets, released 8 cycles after the top reset
   always_ff @(posedge clk) begin
-    for (int k = 0; k < PARTITIONS; k++) begin
-      partition_rst_n[k] <= top_rst_n && stretch[3];
+    if (stretch_update) begin
+      if (!top_rst_n) begin
+        stretch <= '0;
+      end else if (stretch != 4'd15) begin
+        stretch <= stretch + 4'd1;
+      end
+      for (int k = 0; k < PARTITIONS; k++) begin
+        partition_rst_n[k] <= top_rst_n && stretch[3];
+      end
+      credit_enable <= top_rst_n && (stretch == 4'd15);
     end
-  end
-
-  // Result credits start once every partition is out of reset and has
-  // registered its reset pin, so no credit pulse meets a partition in reset.
-  always_ff @(posedge clk) begin
-    credit_enable <= top_rst_n && (stretch == 4'd15);
   end
 
 endmodule

@@ -32,7 +32,8 @@ module izoard_spill_lane
   output logic [31:0]           spill_row_id,
 
   // Spill of a row transferred this cycle
-  output logic                  spilled
+  output logic                  spilled,
+  output logic                  busy
 );
 
   localparam int SOURCES = PARTITIONS + 1;
@@ -125,7 +126,7 @@ module izoard_spill_lane
   end
 
   always_ff @(posedge clk) begin
-    if (load_select) begin
+    if (load_select && (|request)) begin
       select_type   <= grant_type;
       select_source <= grant_source;
       select_hash   <= grant_hash;
@@ -147,7 +148,7 @@ module izoard_spill_lane
   // Held as the complement, so the kit's inverted flip-flop output drives
   // the port directly
   always_ff @(posedge clk) begin
-    if (load_output) begin
+    if (load_output && select_valid) begin
       spill_type_n   <= ~select_type;
       spill_key_n    <= ~(response ? {32'd0, select_hash[31:0]} : recovered_key);
       spill_row_id_n <= ~(response ? {select_source, select_row_id[27:0]} : select_row_id);
@@ -159,5 +160,6 @@ module izoard_spill_lane
   assign spill_row_id = ~spill_row_id_n;
 
   assign spilled = spill_valid && spill_ready && ((spill_type == RES_RIGHT_SPILL) || (spill_type == RES_LEFT_SPILL));
+  assign busy    = select_valid || spill_valid;
 
 endmodule
