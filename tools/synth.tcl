@@ -4,7 +4,8 @@
 
 # gatesyn tools/synth.tcl LEVEL OUT_DIR, with the lists in the environment:
 # SYNTH_TOP, SYNTH_FILES, SYNTH_LIBS, MACRO_LIBS, SYNTH_SDC, DONT_USE_CELLS,
-# CLOCK_GATE_CELL, NUM_CORES and optionally SYNTH_BLACKBOXES.
+# CLOCK_GATE_CELL, NUM_CORES and optionally SYNTH_BLACKBOXES and
+# CLOCK_GATE_MIN_BITS.
 lassign $argv level out_dir
 if {$level ni {partition top} || $out_dir eq ""} {
   error "usage: gatesyn tools/synth.tcl partition|top OUT_DIR"
@@ -37,8 +38,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Register enables become integrated clock gates
-set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# Register enables become integrated clock gates. An enable shared by fewer
+# bits than CLOCK_GATE_MIN_BITS keeps its multiplexer, since a gate over a
+# handful of flops costs the tree more than it saves.
+set gating_options {}
+if {[info exists ::env(CLOCK_GATE_MIN_BITS)] && $::env(CLOCK_GATE_MIN_BITS) ne ""} {
+  lappend gating_options -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) {*}$gating_options
 
 # ===========================================================================
 # Sources and constraints
