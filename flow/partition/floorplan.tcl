@@ -219,6 +219,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+# Back-to-back banks meet at a seam where both macros' M4 rails end. An M5
+# strap pair over a seam gets no via there and crowds the two pin edges, so
+# the M5 offset is moved to the phase that stays farthest from every seam.
+set seams [lmap x $pair_x0 { expr {$x + $bank_width} }]
+set m5_pitch [dict get $m5_strap pitch]
+set m5_span  [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set best_offset [dict get $m5_strap offset]
+set best_clearance -1.0
+for {set offset 0.0} {$offset < $m5_pitch} {set offset [expr {$offset + 0.048}]} {
+  set clearance $m5_pitch
+  foreach seam $seams {
+    set phase [expr {fmod($seam - $core_x0 - $offset, $m5_pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $m5_pitch}]
+    }
+    # distance from the seam to the nearer end of the strap pair
+    set distance [expr {$phase <= $m5_span ? -1.0 : min($phase - $m5_span, $m5_pitch - $phase)}]
+    set clearance [expr {min($clearance, $distance)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_offset $offset
+  }
+}
+dict set m5_strap offset [format %.3f $best_offset]
+utl::info FLW 104 [format "floorplan: M5 strap offset %.3f um, %.2f um clear of the bank seams" $best_offset $best_clearance]
+
 foreach {layer strap} [list M3 $m3_strap M4 $m4_strap M5 $m5_strap] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]

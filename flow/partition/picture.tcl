@@ -4,7 +4,8 @@
 
 # PICTURE_DEF names the layout and PICTURE_OUT the picture. PICTURE_MARKERS
 # optionally names the global router's congestion report, whose crowded
-# gcells are drawn as markers over the macros and cells.
+# gcells are drawn as markers over the macros and cells. PICTURE_RESOLUTION
+# gives microns per pixel, and PICTURE_ROUTING=1 draws the signal wires.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -31,12 +32,17 @@ proc draw_picture {} {
     gui::set_display_controls "Layers/M1" visible false
     gui::set_display_controls "Layers/M2" visible false
     gui::set_display_controls "Nets/*" visible true
-    gui::set_display_controls "Nets/Signal" visible false
-    gui::set_display_controls "Nets/Clock" visible false
+    set routing [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)}]
+    gui::set_display_controls "Nets/Signal" visible $routing
+    gui::set_display_controls "Nets/Clock" visible $routing
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
   }
-  save_image -resolution 0.1 [file normalize $::env(PICTURE_OUT)]
+  set resolution 0.1
+  if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+  }
+  save_image -resolution $resolution [file normalize $::env(PICTURE_OUT)]
 }
 
 gui::show draw_picture false

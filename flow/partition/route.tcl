@@ -1,15 +1,13 @@
 # ===========================================================================
-# route.tcl  Partition global route and bank gap track use
+# route.tcl  Partition global route, its checks and timing repair
 # ===========================================================================
 
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $::env(NUM_CORES)
 
-read_libraries
+read_libraries $::env(CORNERS)
 read_db $results_dir/cts.odb
-read_constraints
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints 1
 
 set_routing_layers -signal M2-M5 -clock M2-M5
 
@@ -53,15 +51,47 @@ global_route \
   -verbose
 
 # ===========================================================================
-# Timing on global routes
+# Timing repair on global routes
+# ===========================================================================
+
+estimate_parasitics -global_routing
+report_corners route_before_repair
+
+# Each repair is followed by legalization, and the nets that either changed
+# are routed again before the next one is timed
+proc route_changes {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports_dir/congestion.rpt -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+route_changes
+
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+route_changes
+
+# A second round takes what the new routes of the first one broke
+report_corners route_first_repair
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+route_changes
+check_placement -verbose
+
+# ===========================================================================
+# Checks and reports
 # ===========================================================================
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports_dir/route_setup.rpt
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports_dir/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/route_electrical.rpt
+report_clock_skew -digits 1 > $reports_dir/route_skew.rpt
+report_corners route
+report_design_area
 
-write_guides $results_dir/route.guide
 write_db $results_dir/route.odb
 write_def $results_dir/route.def
 
