@@ -1,22 +1,77 @@
 # ===========================================================================
-# top.mk  Top-level synthesis, layout stages and early sign-off
+# top.mk  Top-level synthesis, layout stages, GDS and sign-off
 # ===========================================================================
 
-TOP_DIR   := build/top
-TOP_FLOW  := flow/top
-TOP_SDC   := constraints/izoard_func.sdc
-TOP_SDCS  := constraints/izoard_common.sdc constraints/izoard_func.sdc \
-             constraints/izoard_shift.sdc constraints/izoard_capture.sdc
-TOP_FILES := rtl/common/izoard_pkg.sv \
-             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)))
+TOP_DIR     := build/top
+TOP_STAMP   := $(TOP_DIR)/stamps
+TOP_FLOW    := flow/top
+TOP_SDC     := constraints/izoard_func.sdc
+TOP_SDCS    := constraints/izoard_common.sdc constraints/izoard_func.sdc \
+               constraints/izoard_shift.sdc constraints/izoard_capture.sdc
+TOP_RTL_DIR ?= rtl/top
+TOP_FILES   := rtl/common/izoard_pkg.sv \
+               $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv) $(wildcard $(TOP_RTL_DIR)/*.sv)))
 
-# The top runs on three threads beside the partition's runs
-TOP_THREADS := 3
+# Up to four threads, pinned, beside the partition's runs
+TOP_THREADS := 4
+TOP_CPUS    ?= 0-3
 
 # Partition views from the partition's own flow
-PARTITION_VIEWS ?= build/partition/views
-PARTITION_LEF   ?= $(PARTITION_VIEWS)/izoard_partition.lef
-PARTITION_LIB   ?= $(PARTITION_VIEWS)/izoard_partition_ss.lib
+PARTITION_VIEWS    ?= build/partition/views
+PARTITION_LEF      ?= $(PARTITION_VIEWS)/izoard_partition.lef
+PARTITION_LIB      ?= $(PARTITION_VIEWS)/izoard_partition_ss.lib
+PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/izoard_partition_ff.lib
+PARTITION_GDS      ?= $(PARTITION_VIEWS)/izoard_partition.gds
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# Each stage is redone when the content of its inputs or settings changes.
+# The stamps follow the partition's, from tools/common.mk.
+top_env = \
+  TOP_BUILD=$(TOP_DIR) \
+  TOP_NETLIST=$(TOP_DIR)/synth.v \
+  TOP_SDC=$(TOP_SDC) \
+  PARTITION_LEF=$(PARTITION_LEF) \
+  PARTITION_LIB=$(PARTITION_LIB) \
+  PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
+  THREADS=$(TOP_THREADS)
+
+top_inputs_synth     := tools/synth.tcl $(TOP_SDCS) $(TOP_FILES)
+top_inputs_floorplan := $(TOP_DIR)/synth.v $(TOP_FLOW)/floorplan.tcl flow/scan/swap.tcl
+top_inputs_power     := $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/power.tcl
+top_inputs_place     := $(TOP_DIR)/2_power.odb $(TOP_FLOW)/place.tcl flow/scan/stitch.tcl
+top_inputs_cts       := $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl
+top_inputs_route     := $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
+top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
+top_inputs_gds       := $(TOP_DIR)/6_final.odb flow/partition/gds.py
+top_inputs_picture   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl
+
+# The partition's views are hashed with every stage but are not made from
+# here: the partition's own targets build them, and a missing view stops the
+# stamp
+top_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
+
+TOP_LAYOUT_STAGES := floorplan power place cts route final
+
+$(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
+	@$(call content_stamp,$@,$(top_inputs_synth) $(PARTITION_LIB),\
+	  "$(SYNTH_LIBS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)")
+
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(TOP_STAMP)/$(stage).hash): \
+$(TOP_STAMP)/%.hash: $(TOP_FLOW)/config.tcl $(TOP_SDCS) FORCE
+	@$(call content_stamp,$@,$(top_inputs_$*) $(top_views) $(TOP_FLOW)/config.tcl $(TOP_SDCS),\
+	  $(top_env) $(PLATFORM_DIR))
+
+$(TOP_STAMP)/gds.hash: $(top_inputs_gds) FORCE
+	@$(call content_stamp,$@,$(top_inputs_gds) $(KLAYOUT_TECH) $(CELL_GDS) $(PARTITION_GDS) $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF),)
+
+$(TOP_STAMP)/picture.hash: $(top_inputs_picture) FORCE
+	@$(call content_stamp,$@,$(top_inputs_picture) $(PARTITION_LEF),)
+
+# Each stamp waits for the products that it hashes
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(eval $(TOP_STAMP)/$(stage).hash: $(top_inputs_$(stage))))
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -34,7 +89,7 @@ top_synth_boxes  :=
 top_synth_macros := $(PARTITION_LIB)
 endif
 
-$(TOP_DIR)/synth.v: tools/synth.tcl $(TOP_SDCS) $(TOP_FILES)
+$(TOP_DIR)/synth.v: $(TOP_STAMP)/synth.hash
 	mkdir -p $(TOP_DIR)
 	SYNTH_TOP=izoard \
 	SYNTH_FILES="$(top_synth_files)" \
@@ -43,11 +98,12 @@ $(TOP_DIR)/synth.v: tools/synth.tcl $(TOP_SDCS) $(TOP_FILES)
 	MACRO_LIBS="$(top_synth_macros)" \
 	SYNTH_SDC=$(TOP_SDC) \
 	CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
+	CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	NUM_CORES=$(TOP_THREADS) \
-	$(SYNTH) --run-record $(TOP_DIR)/synth_record.json \
+	taskset -c $(TOP_CPUS) $(SYNTH) --run-record $(TOP_DIR)/synth_record.json \
 	  tools/synth.tcl top $(TOP_DIR) > $(TOP_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[012]' $(TOP_DIR)/synth.log || true
+	grep -E 'SEQ-011|FLOW-04[012]' $(TOP_DIR)/synth.log || true
 
 .PHONY: top-synth
 top-synth: $(TOP_DIR)/synth.v
@@ -56,40 +112,66 @@ top-synth: $(TOP_DIR)/synth.v
 # Layout stages, each saving a database and a DEF
 # ---------------------------------------------------------------------------
 
-top_env = \
-  TOP_BUILD=$(TOP_DIR) \
-  TOP_NETLIST=$(TOP_DIR)/synth.v \
-  TOP_SDC=$(TOP_SDC) \
-  PARTITION_LEF=$(PARTITION_LEF) \
-  PARTITION_LIB=$(PARTITION_LIB) \
-  THREADS=$(TOP_THREADS)
+top_pnr     = taskset -c $(TOP_CPUS) $(PNR) -exit -no_splash -no_init -threads $(TOP_THREADS) -log $(2) $(1)
+top_picture = QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) $(OPENROAD) -exit -no_splash -no_init \
+              -threads $(TOP_THREADS) -log $(2) $(1)
 
-top_pnr     = $(PNR) -exit -no_splash -no_init -threads $(TOP_THREADS) -log $(2) $(1)
-top_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init -threads $(TOP_THREADS) -log $(2) $(1)
+top_db_floorplan := 1_floorplan
+top_db_power     := 2_power
+top_db_place     := 3_place
+top_db_cts       := 4_cts
+top_db_route     := 5_route
+top_db_final     := 6_final
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/config.tcl \
-                            $(TOP_SDCS) $(PARTITION_LEF) $(PARTITION_LIB) flow/scan/swap.tcl
-	$(top_env) $(call top_pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/1_floorplan.log)
-
-$(TOP_DIR)/2_power.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/power.tcl
-	$(top_env) $(call top_pnr,$(TOP_FLOW)/power.tcl,$(TOP_DIR)/2_power.log)
-
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_power.odb $(TOP_FLOW)/place.tcl flow/scan/stitch.tcl
-	$(top_env) $(call top_pnr,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/3_place.log)
+$(foreach stage,$(TOP_LAYOUT_STAGES),\
+  $(eval $(TOP_DIR)/$(top_db_$(stage)).odb: $(TOP_STAMP)/$(stage).hash ; \
+    mkdir -p $(TOP_DIR)/reports && \
+    $(top_env) $$(call top_pnr,$(TOP_FLOW)/$(stage).tcl,$(TOP_DIR)/$(top_db_$(stage)).log)))
 
 $(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/timing.tcl
 	mkdir -p $(TOP_DIR)/reports
 	$(top_env) TIMING_STAGE=3_place $(call top_pnr,$(TOP_FLOW)/timing.tcl,$(TOP_DIR)/3_place_timing.log)
 
-.PHONY: top-floorplan top-power top-place top-timing
+.PHONY: top-floorplan top-power top-place top-timing top-cts top-route top-final
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-power: $(TOP_DIR)/2_power.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-timing: $(TOP_DIR)/reports/3_place_timing.rpt
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
 
 # ---------------------------------------------------------------------------
-# Picture
+# GDS: the final DEF merged with the cells' and the partition's layouts
 # ---------------------------------------------------------------------------
+
+# The fakeram macros inside the partition have no layout in the kit
+$(TOP_DIR)/final.gds: $(TOP_STAMP)/gds.hash
+	rm -f $@
+	klayout -b -zz -r flow/partition/gds.py \
+	  -rd design=izoard \
+	  -rd def=$(TOP_DIR)/final.def \
+	  -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF))" \
+	  -rd gds="$(abspath $(CELL_GDS) $(PARTITION_GDS))" \
+	  -rd empty="$(MACRO_NAMES)" \
+	  -rd out=$@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	test -s $@
+
+.PHONY: top-gds
+top-gds: $(TOP_DIR)/final.gds
+
+# ---------------------------------------------------------------------------
+# Pictures: each stage's layout, and the final one small enough to keep
+# ---------------------------------------------------------------------------
+
+$(TOP_DIR)/reports/final.png: $(TOP_STAMP)/picture.hash
+	mkdir -p $(TOP_DIR)/reports
+	rm -f $@
+	PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+	$(call top_picture,$(TOP_FLOW)/picture.tcl,$(TOP_DIR)/picture_final.log)
+	convert $@ -resize 800x -colors 48 PNG8:$@
+	test -s $@
 
 $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.odb $(TOP_FLOW)/picture.tcl
 	mkdir -p $(TOP_DIR)/reports
@@ -98,16 +180,23 @@ $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$(TOP_FLOW)/picture.tcl,$(TOP_DIR)/picture_$*.log)
 	test -s $@
 
-.PHONY: top-pictures
+.PHONY: top-pictures top-picture
 top-pictures: $(TOP_DIR)/reports/1_floorplan.png $(TOP_DIR)/reports/3_place.png
+top-picture: $(TOP_DIR)/reports/final.png
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: top-validate top-early
+.PHONY: top-validate top-early top-signoff-timing top-signoff
 top-validate:
 	$(SIGNOFF) validate signoff/izoard.toml
 
 top-early: $(TOP_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/izoard.toml --early $(TOP_DIR)/3_place.def --out $(TOP_DIR)/early
+
+top-signoff-timing: $(TOP_DIR)/6_final.odb
+	$(SIGNOFF) run signoff/izoard.toml --only timing --out $(TOP_DIR)/signoff-timing
+
+top-signoff: $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.gds
+	$(SIGNOFF) run signoff/izoard.toml --out $(TOP_DIR)/signoff
