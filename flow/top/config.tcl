@@ -10,24 +10,61 @@ set_thread_count $::env(THREADS)
 # Libraries
 # ===========================================================================
 
-# Slow-corner cells in LVT, the base library, and the partition's slow view
-proc read_timing_views {} {
+# LVT cells, the base library, and the partition's view of each corner. Up to
+# placement the slow corner alone is loaded, from the clock tree both.
+proc read_timing_views {{corners {slow}}} {
   set lib_dir $::platform_dir/lib/NLDM
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*] {
-      if {![string match *FAKE* $file]} {
+  set names [dict create slow SS fast FF]
+  set views [dict create slow PARTITION_LIB fast PARTITION_FAST_LIB]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files {}
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_LVT_[dict get $names $corner]_nldm_*.lib*]
+    }
+    lappend files $::env([dict get $views $corner])
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
         read_liberty $file
       }
     }
   }
-  read_liberty $::env(PARTITION_LIB)
 }
 
-# Constraints, wire values and barred cells, after the design is loaded
-proc read_constraints {} {
+# Constraints, wire values and barred cells, after the design is loaded.
+# Behind the tree the SDC is read again with ::clock_tree_built set, so that
+# the port budgets count from the registers' mean clock arrival.
+proc read_constraints {{tree_built 0}} {
+  set ::clock_tree_built $tree_built
   read_sdc $::env(TOP_SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+  if {$tree_built} {
+    unset_dont_use $::hold_cells
+  }
+}
+
+# Worst slack at each corner, and the ends at each
+proc report_corners {stage} {
+  set file $::build_dir/reports/${stage}_corners.rpt
+  close [open $file w]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    foreach delay {max min} {
+      report_checks -corner $name -path_delay $delay -group_path_count 10 -format end -digits 1 >> $file
+    }
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG*}
@@ -52,8 +89,20 @@ set logic_growth   1.5
 set column_fill    0.60
 
 # Registers that belong to each column, by name; they set the columns' widths
-set west_modules   {u_ingress.* u_hash.* u_crossbar.* g_link*}
-set east_modules   {g_merge* u_lane_packer.* u_spill_lane.* u_counters.*}
+set west_modules   {u_ingress.* u_hash.* u_crossbar.* g_link* u_counters.*}
+set east_modules   {g_merge* u_lane_packer.* u_spill_lane.*}
+
+# Share of a row's width that the fixed link registers take, leaving room for
+# the gates and buffers that join them
+set link_fill      0.6
+
+# Counter registers fixed by name in each column
+set column_anchors {
+  west   {u_counters.beat_inc* u_counters.right_inc* u_counters.left_inc* u_counters.command_inc*
+          u_counters.reserved_inc* u_counters.unknown_inc* u_counters.counter* u_counters.snapshot*
+          u_counters.index* u_counters.response_valid*}
+  east   {u_counters.emitted_inc* u_counters.spilled_inc*}
+}
 
 # Partition origins snap to the M5 and site pitches, rows to the row height
 set partition_step 0.432
@@ -64,6 +113,10 @@ set partition_halo 1.08
 set row_min_width  14.0
 set tap_distance   25.0
 
+# Root clock cells stand at the spine centre, above the middle gap of the
+# lower row through which the clock port's wire comes up
+set root_clock_cells {u_clock_root.u_capture_gate.u_icg u_clock_root.u_root_mux.* u_partition_gate_*}
+
 # ===========================================================================
 # Pins
 # ===========================================================================
@@ -72,6 +125,12 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
 set clock_pin_layer       M5
 set pin_corner_avoidance  5.0
+
+# Partition scan ports: the first scan pin's place in the partition, the
+# pitch of the ports, and the upper row's offset from the lower row's
+set scan_pin_x          {scan_in 86.7}
+set scan_port_pitch     0.576
+set scan_port_offset    20.0
 
 # ===========================================================================
 # Power grid
@@ -98,5 +157,57 @@ proc apply_routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Nets that reach a partition's request or result pins, on the top layers
+proc link_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach pattern $::link_pin_pattern {
+        if {[string match $pattern [[$iterm getMTerm] getName]]} {
+          lappend nets [$net getName]
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 set place_density 0.60
 set cell_padding  1
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# The tree balances the partitions' clock pins against the top's registers
+# with the insertion delay that the partition views give.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew    60
+set clock_wire_layer  M5
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+
+set setup_margin 20
+set hold_margin  10
+set hold_cells   {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+# The request and result links run over the partitions on M6 and M7 and
+# drop onto the partitions' pins at the spine edges
+set link_layers      M6-M7
+set link_pin_pattern {req_* res_*}
+set route_bottom     M2
+set route_top        M7
+set route_adjustment {M2 0.50 M3 0.30 M4 0.30 M5 0.30 M6 0.20 M7 0.20}
+set route_iterations 64
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

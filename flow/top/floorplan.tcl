@@ -136,7 +136,7 @@ create_blockage -soft -region [list $row_west [expr {$upper_y + $partition_heigh
 
 # Clocks enter the south edge below the middle gap of the lower row, which
 # leads straight up to the centre of the spine and the root clock gates.
-set middle_x [expr {$die_width / 2}]
+set middle_x [expr {[[[$block findInst u_partition_6] getBBox] xMin] / double($dbu) - $gap_width / 2}]
 place_pin -pin_name clk_core -layer $clock_pin_layer -location [list [expr {$middle_x - 1.2}] 0] -force_to_die_boundary
 place_pin -pin_name scan_clk -layer $clock_pin_layer -location [list [expr {$middle_x + 1.2}] 0] -force_to_die_boundary
 
@@ -155,6 +155,26 @@ foreach bterm [$block getBTerms] {
     default { lappend south_ports $name }
   }
 }
+# A partition's scan ports stand on the south edge right below its own scan
+# pins, so that their wires drop straight over the lower row, where no
+# repeater can stand. The upper row's ports are set off to the east of the
+# lower row's.
+set partition_scan_ports {}
+for {set index 0} {$index < 8} {incr index} {
+  set origin [expr {[[[$block findInst u_partition_$index] getBBox] xMin] / double($dbu)}]
+  set offset [expr {$index < 4 ? $scan_port_offset : 0.0}]
+  for {set chain 0} {$chain < 10} {incr chain} {
+    set port  [expr {10 * $index + $chain}]
+    set local [expr {[dict get $scan_pin_x scan_in] + $offset + 2 * $chain * $scan_port_pitch}]
+    foreach {name step} {scan_in 0 scan_out 1} {
+      set x [expr {$origin + $local + $step * $scan_port_pitch}]
+      place_pin -pin_name "${name}\[$port\]" -layer $clock_pin_layer -location [list $x 0] -force_to_die_boundary
+      lappend partition_scan_ports "${name}\[$port\]"
+    }
+  }
+}
+set south_ports [lmap name $south_ports {expr {$name in $partition_scan_ports ? [continue] : $name}}]
+
 set_io_pin_constraint -pin_names $ingress_ports -region left:*
 set_io_pin_constraint -pin_names $egress_ports  -region right:*
 set_io_pin_constraint -pin_names $south_ports   -region bottom:*
@@ -172,6 +192,132 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # reset synchronizer can never suppress the capture pulses.
 set ::scan_exclude {*capture_control* *capture_gate*}
 source flow/scan/swap.tcl
+
+# ---------------------------------------------------------------------------
+# Link registers
+# ---------------------------------------------------------------------------
+
+# The registers at the top's end of each long link are placed by name. Left
+# free, a request link register is drawn toward its partition's pins, which
+# for the eastern partitions lie nearer the east column, and its queue's read
+# side follows it there. Fixed beside the spine's end of its own column, it
+# holds the queues and the credit logic in that column, and the long wire to
+# the partition has its cycle to itself.
+proc link_registers {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $pattern $name] && [regexp {^SDFH|^DFF} [[$inst getMaster] getName]]} {
+      lappend found [list $name $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Taps by row, since fixed cells must step over them
+set row_taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend row_taps [$box yMin] [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+
+proc clear_of_taps {x y width} {
+  set key [expr {round($y * $::dbu)}]
+  if {[dict exists $::row_taps $key]} {
+    foreach tap [lsort -real -index 0 [dict get $::row_taps $key]] {
+      lassign $tap tap_low tap_high
+      if {$x < $tap_high && $x + $width > $tap_low} {
+        set x [snap_up $tap_high $::site_width]
+      }
+    }
+  }
+  return $x
+}
+
+# Places registers in rows from y_start, upward or downward, with the given
+# share of each row's width taken by the registers
+proc place_bank {insts x_low x_high y_start direction fill} {
+  set y $y_start
+  set x $x_low
+  foreach inst $insts {
+    set width [expr {double([[$inst getMaster] getWidth]) / $::dbu}]
+    set step  [snap_up [expr {$width / $fill}] $::site_width]
+    set x [clear_of_taps $x $y $width]
+    if {$x + $width > $x_high} {
+      set y [expr {$y + $direction * $::row_height}]
+      set x [clear_of_taps $x_low $y $width]
+    }
+    set orientation [expr {round(($y - $::core_margin) / $::row_height) % 2 ? "MX" : "R0"}]
+    place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
+    set x [expr {$x + $step}]
+  }
+  return [expr {$y + $direction * $::row_height}]
+}
+
+set site_width  0.054
+set spine_y     [snap_near [expr {($spine_low + $spine_high) / 2}] $row_height]
+set west_low    [snap_up [expr {$core_margin + 0.5}] $site_width]
+set west_high   [expr {$row_west - 0.5}]
+set east_low    [snap_up [expr {$row_east + 0.5}] $site_width]
+set east_high   [expr {$die_width - $core_margin - 0.5}]
+
+# Upper-row partitions' banks stand above the spine's level, lower-row ones below
+set bank_up $spine_y
+set bank_down [expr {$spine_y - $row_height}]
+for {set index 0} {$index < 8} {incr index} {
+  set requests [link_registers "g_link\\\[$index\\\].u_request_link.*"]
+  set results  [link_registers "g_merge\\\[$index\\\].u_merge_queue.input_*"]
+  lappend results {*}[link_registers "g_merge\\\[$index\\\].u_merge_queue.res_credit*"]
+  if {$index < 4} {
+    set y_next [place_bank $requests $west_low $west_high $bank_up 1 $link_fill]
+    place_bank $results $east_low $east_high $bank_up 1 $link_fill
+    set bank_up $y_next
+  } else {
+    set y_next [place_bank $requests $west_low $west_high $bank_down -1 $link_fill]
+    place_bank $results $east_low $east_high $bank_down -1 $link_fill
+    set bank_down $y_next
+  }
+}
+utl::info FLW 22 [format "links: registers from y %.2f to %.2f um in both columns" [expr {$bank_down + $row_height}] $bank_up]
+
+# The event counters are fixed by name as well. Those that the accept
+# decision loads, the stall and the snapshot among them, stand in the west;
+# the egress event registers, which take the ports' late ready, stand in the
+# east.
+set column_next [dict create west $bank_up east $bank_up]
+set column_span [dict create west [list $west_low $west_high] east [list $east_low $east_high]]
+foreach {column patterns} $column_anchors {
+  set insts {}
+  foreach pattern $patterns {
+    lappend insts {*}[link_registers $pattern]
+  }
+  lassign [dict get $column_span $column] x_low x_high
+  dict set column_next $column [place_bank $insts $x_low $x_high [dict get $column_next $column] 1 $link_fill]
+  utl::info FLW 23 "counters: [llength $insts] registers fixed in the $column column"
+}
+
+# ---------------------------------------------------------------------------
+# Root clock cells
+# ---------------------------------------------------------------------------
+
+# The capture gate, the root mux and the partition gates go in a row at the
+# spine centre, so that every partition clock pin is about as far away.
+# They are fixed, so each steps over the taps of its row.
+set root_x [snap_near [expr {$middle_x - 6.0}] $site_width]
+set root_y $spine_y
+foreach inst [$block getInsts] {
+  foreach pattern $root_clock_cells {
+    if {[string match $pattern [$inst getName]]} {
+      set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+      set root_x [clear_of_taps $root_x $root_y $width]
+      place_inst -name [$inst getName] -location [list $root_x $root_y] -status FIRM
+      set root_x [snap_up [expr {$root_x + $width + 0.2}] $site_width]
+      break
+    }
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Results

@@ -8,6 +8,10 @@ read_db $build_dir/2_power.odb
 read_timing_views
 read_constraints
 apply_routing_layers
+set block [ord::get_db_block]
+
+# The long links are priced and later routed on M6 and M7
+set_net_routing -layers $link_layers [get_nets [link_nets]]
 
 # ---------------------------------------------------------------------------
 # Global placement and scan chains
