@@ -73,3 +73,22 @@ early: partition-early top-early-synth
 top-early-synth:
 	$(MAKE) top-synth TOP_BLACKBOX=1 TOP_DIR=$(CI_DIR)/top
 	$(SIGNOFF) run signoff/izoard.toml --early $(CI_DIR)/top/synth.v --out $(CI_DIR)/top-early
+
+# ---------------------------------------------------------------------------
+# Sign-off and hand-off
+# ---------------------------------------------------------------------------
+
+# Both levels from RTL to GDS, the sign-off command on each, then the
+# project's own checks. Every step runs, and the target fails if any failed.
+SIGNOFF_STEPS := partition-signoff top-signoff scan-sim reset-check reports
+
+.PHONY: signoff
+signoff:
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+.PHONY: views
+views: partition-views top-gds
