@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. README.rst  Table of layout and sign-off runs
+.. ===========================================================================
+
+===================
+Izoard-AJF Runs
+===================
+
+1 Run table
+===========
+
+Each run that decided something is listed below with the stage it reached.
+Slacks are at SS for setup and at FF for hold, from the flow's own timer
+unless the stage is a sign-off run. Overflow counts gcell edges over their free
+tracks. DRC counts router violations, and for sign-off runs also the deck's
+markers. Area is the die area of the level.
+
+=====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
+Run                                    Level      Stage reached    WNS ps    TNS ns    Hold ps   Overflow  DRC      Area um2     Record
+=====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
+Trial synthesis                        both       synthesis        n/a       n/a       n/a       n/a       n/a      n/a          trial-synthesis.rst
+First RTL, placement                   partition  placement        -699      n/a       n/a       n/a       n/a      33,997       partition-first-route.rst
+Forwarding rework, placement           partition  placement        +47.6     0         n/a       n/a       n/a      33,997       partition-first-route.rst
+Forwarding rework, global route        partition  global route     -35.9     -0.78     n/a       0         n/a      33,997       partition-first-route.rst
+Write-stage RTL, routed                partition  sign-off         +80.3     0         +10.2     0         0        33,997       partition-first-route.rst
+Stand-in partition views               top        placement        -669      -445      n/a       n/a       n/a      302,330      top-first-place.rst
+Real views, link registers fixed       top        detailed route   -530      -206      -41       6         162,952  326,301      top-first-place.rst
+=====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
+
+2 Sign-off excerpts
+===================
+
+partition-signoff.txt holds the verdict lines of the partition's whole
+sign-off run on the routed layout above. The top's sign-off runs are recorded
+in its run records.
