@@ -99,7 +99,8 @@ module izoard_tb;
   logic [31:0]  row_base     = 32'h0;
   int unsigned  row_count    = 0;
 
-  // Ready patterns: 0 always high, 1 random per cycle, 2 long stretches, 3 low
+  // Ready patterns: 0 always high, 1 random per cycle, 2 long stretches, 3 low,
+  // 4 long stretches shared by both ready inputs
   int           ready_mode        = 0;
   int           ready_percent     = 100;
   int           stretch_low_max   = 0;
@@ -108,6 +109,8 @@ module izoard_tb;
   int           spill_stretch     = 0;
   bit           out_stretch_low   = 1'b0;
   bit           spill_stretch_low = 1'b0;
+  bit           out_ready_next    = 1'b1;
+  bit           spill_ready_next  = 1'b1;
 
   // =========================================================================
   // Monitor state
@@ -138,6 +141,7 @@ module izoard_tb;
   bit           checks_off        = 1'b0;
   longint       last_progress     = 0;
   int           both_lanes_cycles = 0;
+  int           held_cycles       = 0;
 
   // Measurement windows
   bit           measure_rows      = 1'b0;
@@ -372,6 +376,10 @@ module izoard_tb;
       model.spilled_at_ready = 0;
     end
 
+    if (!out_ready && !spill_ready) begin
+      held_cycles++;
+    end
+
     // Watchdogs
     if (!model.idle() && cycle - last_progress > STALL_LIMIT) begin
       fail($sformatf("no progress for %0d cycles with results outstanding", STALL_LIMIT));
@@ -394,7 +402,7 @@ module izoard_tb;
     case (ready_mode)
       1: return rng.chance(ready_percent);
       3: return 1'b0;
-      2: begin
+      2, 4: begin
         if (stretch == 0) begin
           stretch_low = !stretch_low;
           stretch     = 1 + rng.below(stretch_low ? stretch_low_max : stretch_high_max);
@@ -419,17 +427,21 @@ module izoard_tb;
         in_valid <= 1'b0;
       end
     end
-    out_ready   <= ready_next(out_stretch, out_stretch_low);
-    spill_ready <= ready_next(spill_stretch, spill_stretch_low);
+    out_ready_next   = ready_next(out_stretch, out_stretch_low);
+    spill_ready_next = ready_next(spill_stretch, spill_stretch_low);
+    out_ready       <= out_ready_next;
+    spill_ready     <= (ready_mode == 4) ? out_ready_next : spill_ready_next;
   end
 
   // =========================================================================
   // Stimulus helpers
   // =========================================================================
 
+  // Unique row IDs with every bit in use, since an odd multiplier is a
+  // bijection of 32-bit words
   function automatic logic [31:0] next_row_id();
     row_count++;
-    return row_base + 32'(row_count);
+    return row_base ^ (32'(row_count) * 32'h9E37_79B1);
   endfunction
 
   function automatic logic [63:0] random_key();
@@ -443,7 +455,7 @@ module izoard_tb;
     for (int attempt = 0; attempt < 1000; attempt++) begin
       quotient = 51'(rng.next());
       key      = make_key(partition, bank, bucket, quotient);
-      if (!model.bloom_test(partition, key_hash(key))) begin
+      if (!model.bloom_test(partition, reference_hash(key))) begin
         return key;
       end
     end
@@ -455,9 +467,25 @@ module izoard_tb;
   function automatic logic [63:0] bloom_hit_key(logic [63:0] other, int bank, int bucket);
     logic [63:0] h;
     logic [50:0] quotient;
-    h        = key_hash(other);
+    h        = reference_hash(other);
     quotient = {25'(rng.next()) | 25'h1, h[25:0]};
     return make_key(int'(h[63:61]), bank, bucket, quotient);
+  endfunction
+
+  // A key of a chosen partition that is emitted: a Bloom miss whose distinct
+  // bucket has a free slot
+  function automatic logic [63:0] emit_key(int partition);
+    logic [63:0] key;
+    logic [63:0] h;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      key = bloom_miss_key(partition, rng.below(BANKS), rng.below(BUCKETS));
+      h   = reference_hash(key);
+      if (!model.distinct_word[(partition * BANKS + int'(h[60:58])) * BUCKETS + int'(h[57:51])][103]) begin
+        return key;
+      end
+    end
+    fail("no key with a free distinct slot found");
+    return key;
   endfunction
 
   function automatic beat_t reserved_beat(logic [3:0] lanes);
@@ -682,6 +710,8 @@ module izoard_tb;
     expect_outcome(same[3], LEFT_FULL_SPILL, "same bucket, fourth");
     expect_outcome(single[0], LEFT_DUPLICATE, "same bucket, first again");
     expect_outcome(single[1], LEFT_FULL_SPILL, "same bucket, fourth again");
+
+    crossbar_sweep();
   endtask
 
   // -------------------------------------------------------------------------
@@ -773,6 +803,9 @@ module izoard_tb;
     expect_outcome(extra[1][2], LEFT_DUPLICATE, "distinct bucket, first again");
     expect_outcome(extra[1][3], LEFT_FLAG_SPILL, "spilled key, other partition");
     expect_outcome(extra[2][3], LEFT_MATCHED, "spread key probed");
+
+    // Crowded buckets in every bank
+    hot_fragment(16, 24);
   endtask
 
   // -------------------------------------------------------------------------
@@ -813,10 +846,258 @@ module izoard_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Hot buckets
+  // -------------------------------------------------------------------------
+
+  // Rows waiting to be packed into beats, by partition, and the right keys of
+  // the hot fragment, by partition and bank. Associative arrays stand in for
+  // arrays of queues, as in the model.
+  logic [63:0] hot_rows        [int];
+  int          hot_first       [PARTITIONS];
+  int          hot_last        [PARTITIONS];
+  logic [63:0] hot_right       [int];
+  int          hot_right_count [PARTITIONS * BANKS];
+
+  function automatic int hot_index(int group, int n);
+    return group * 65536 + n;
+  endfunction
+
+  function automatic void hot_push(int partition, logic [63:0] key);
+    hot_rows[hot_index(partition, hot_last[partition])] = key;
+    hot_last[partition]++;
+  endfunction
+
+  // Packs the waiting rows into beats, in order within each partition. A beat
+  // takes all its lanes from the partition of the beat before with the given
+  // chance, so that one partition gets bursts of rows at full rate.
+  task automatic hot_send(logic [1:0] kind, int same_percent);
+    logic [63:0] keys [4];
+    logic [31:0] ids [4];
+    logic [3:0]  lanes;
+    int          open [$];
+    int          p;
+    int          previous;
+    bit          same;
+    previous = 0;
+    forever begin
+      open.delete();
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (hot_first[q] != hot_last[q]) begin
+          open.push_back(q);
+        end
+      end
+      if (open.size() == 0) begin
+        break;
+      end
+      lanes = rng.chance(50) ? 4'b1111 : 4'(rng.next());
+      same  = rng.chance(same_percent);
+      p     = open[rng.below(open.size())];
+      if (same && hot_first[previous] != hot_last[previous]) begin
+        p = previous;
+      end
+      previous = p;
+      for (int lane = 0; lane < 4; lane++) begin
+        keys[lane] = '0;
+        if (!same) begin
+          p = open[rng.below(open.size())];
+        end
+        if (lanes[lane] && hot_first[p] != hot_last[p]) begin
+          keys[lane] = hot_rows[hot_index(p, hot_first[p])];
+          hot_rows.delete(hot_index(p, hot_first[p]));
+          hot_first[p]++;
+        end else begin
+          lanes[lane] = 1'b0;
+        end
+      end
+      send_rows(kind, lanes, keys, ids);
+    end
+  endtask
+
+  // Right rows to one, two or three buckets of one bank in each partition,
+  // three keys per bucket, so that rows of one bucket follow each other. With
+  // one bucket the keys come twice in order, and each row after an insert
+  // reads the word that is being inserted: the second key fills slot 1, the
+  // third spills and sets the flag, and the repeats must find their keys.
+  task automatic hot_build(int phase, int windows);
+    int          bank;
+    int          group;
+    int          buckets;
+    int          bucket [3];
+    logic [63:0] pool [9];
+    logic [63:0] key;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      bank  = (p + phase) % BANKS;
+      group = p * BANKS + bank;
+      for (int w = 0; w < windows; w++) begin
+        buckets = rng.chance(65) ? 1 : 2 + rng.below(2);
+        for (int i = 0; i < buckets; i++) begin
+          bucket[i] = rng.below(BUCKETS);
+        end
+        for (int i = 0; i < 3 * buckets; i++) begin
+          pool[i] = make_key(p, bank, bucket[i % buckets], 51'(rng.next()));
+        end
+        for (int r = 0; r < ((buckets == 1) ? 6 : 4 * buckets + 4); r++) begin
+          key = (buckets == 1) ? pool[r % 3] : pool[rng.below(3 * buckets)];
+          hot_push(p, key);
+          hot_right[hot_index(group, hot_right_count[group])] = key;
+          hot_right_count[group]++;
+        end
+      end
+    end
+  endtask
+
+  // Left rows to the same bank: every right key built there, and absent keys
+  // with Bloom hits and misses crowded into one or two distinct buckets,
+  // each sent several times. A run of new keys with Bloom misses follows,
+  // to that bank and the next, which fills the distinct-read queues while
+  // their inserts hold the banks and the two banks share the distinct slot.
+  // Last come groups of three new keys in one distinct bucket, sent as
+  // X Y X Y Z, in which each row reads the word that the row before inserts.
+  task automatic hot_probe(int phase, int windows, int fresh);
+    int          bank;
+    int          group;
+    int          count;
+    int          buckets;
+    int          bucket [2];
+    int          pick;
+    logic [63:0] pool [8];
+    logic [63:0] rows [$];
+    logic [63:0] key;
+    logic [63:0] h;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      bank  = (p + phase) % BANKS;
+      group = p * BANKS + bank;
+      count = hot_right_count[group];
+      rows.delete();
+      for (int n = 0; n < count; n++) begin
+        rows.push_back(hot_right[hot_index(group, n)]);
+      end
+      for (int w = 0; w < windows; w++) begin
+        buckets = 1 + rng.below(2);
+        for (int i = 0; i < buckets; i++) begin
+          h         = reference_hash(hot_right[hot_index(group, rng.below(count))]);
+          bucket[i] = rng.chance(60) ? int'(h[57:51]) : rng.below(BUCKETS);
+        end
+        for (int i = 0; i < 4 * buckets; i++) begin
+          if (i % 4 < 2) begin
+            pool[i] = bloom_miss_key(p, bank, bucket[i % buckets]);
+          end else begin
+            pool[i] = bloom_hit_key(hot_right[hot_index(group, rng.below(count))], bank, bucket[i % buckets]);
+          end
+        end
+        for (int r = 0; r < 6 * buckets; r++) begin
+          rows.push_back(pool[rng.below(4 * buckets)]);
+        end
+      end
+
+      // Shuffled, so that present and absent keys interleave
+      for (int i = rows.size() - 1; i > 0; i--) begin
+        pick       = rng.below(i + 1);
+        key        = rows[i];
+        rows[i]    = rows[pick];
+        rows[pick] = key;
+      end
+      foreach (rows[i]) begin
+        hot_push(p, rows[i]);
+      end
+      for (int r = 0; r < fresh; r++) begin
+        hot_push(p, bloom_miss_key(p, (bank + rng.below(2)) % BANKS, rng.below(BUCKETS)));
+      end
+      for (int g = 0; g < fresh / 4; g++) begin
+        bucket[0] = rng.below(BUCKETS);
+        for (int i = 0; i < 3; i++) begin
+          pool[i] = bloom_miss_key(p, bank, bucket[0]);
+        end
+        for (int r = 0; r < 5; r++) begin
+          hot_push(p, pool[(r == 4) ? 2 : r % 2]);
+        end
+      end
+    end
+  endtask
+
+  // Every bank of every partition in turn, with and without request gaps,
+  // then counters. The outcome mix is checked, so that the traffic is seen
+  // to reach full buckets, duplicates and both kinds of spill.
+  task automatic hot_fragment(int windows, int fresh);
+    int start_count [8];
+    start_count = model.rows_of_outcome;
+    for (int phase = 0; phase < BANKS; phase++) begin
+      hot_build(phase, windows);
+      gap_percent = (phase % 2 == 0) ? 0 : 35;
+      hot_send(BEAT_RIGHT, (phase % 2 == 0) ? 70 : 20);
+      wait_sent();
+    end
+    gap_percent = 0;
+    command(CMD_READ_COUNTERS);
+    wait_quiet();
+    for (int phase = 0; phase < BANKS; phase++) begin
+      hot_probe(phase, windows, fresh);
+      gap_percent = (phase % 2 == 0) ? 0 : 25;
+      hot_send(BEAT_LEFT, (phase % 2 == 0) ? 90 : 30);
+      wait_sent();
+    end
+    gap_percent = 0;
+    command(CMD_READ_COUNTERS);
+    wait_quiet();
+    for (int outcome = 0; outcome < 8; outcome++) begin
+      if (model.rows_of_outcome[outcome] == start_count[outcome]) begin
+        fail($sformatf("hot fragment gave no row of outcome %0d", outcome));
+      end
+    end
+  endtask
+
+  // Every lane at every rank and write position of every crossbar queue:
+  // random lane sets, all sent to one partition, first built and then
+  // probed with present and absent keys
+  task automatic crossbar_sweep();
+    logic [63:0] stored [int];
+    int          count [PARTITIONS];
+    logic [63:0] keys [4];
+    logic [31:0] ids [4];
+    logic [3:0]  lanes;
+    int          matched_start;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      count[p] = 0;
+      for (int n = 0; n < 32; n++) begin
+        lanes = 4'(rng.next());
+        for (int lane = 0; lane < 4; lane++) begin
+          keys[lane] = make_key(p, rng.below(BANKS), rng.below(BUCKETS), 51'(rng.next()));
+          if (lanes[lane]) begin
+            stored[hot_index(p, count[p])] = keys[lane];
+            count[p]++;
+          end
+        end
+        send_rows(BEAT_RIGHT, lanes, keys, ids);
+      end
+    end
+    wait_quiet();
+    matched_start = model.rows_of_outcome[LEFT_MATCHED];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int n = 0; n < 48; n++) begin
+        lanes = 4'(rng.next());
+        for (int lane = 0; lane < 4; lane++) begin
+          keys[lane] = rng.chance(50) ? stored[hot_index(p, rng.below(count[p]))]
+                                      : make_key(p, rng.below(BANKS), rng.below(BUCKETS), 51'(rng.next()));
+        end
+        send_rows(BEAT_LEFT, lanes, keys, ids);
+      end
+    end
+    command(CMD_READ_COUNTERS);
+    wait_quiet();
+    if (model.rows_of_outcome[LEFT_MATCHED] - matched_start < 200) begin
+      fail($sformatf("crossbar sweep matched only %0d rows", model.rows_of_outcome[LEFT_MATCHED] - matched_start));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Back-pressure
   // -------------------------------------------------------------------------
 
   task automatic run_backpressure();
+    logic [63:0] keys [4];
+    logic [31:0] ids [4];
+    logic [63:0] h;
+
     build_and_probe(1200, 400, 40, 40, 15);
     wait_sent();
     back_pressure(2, 100, 400, 40);
@@ -829,6 +1110,40 @@ module izoard_tb;
     back_pressure(0);
     command(CMD_READ_COUNTERS);
     wait_quiet();
+
+    // Both ready inputs held low together for long stretches, while the
+    // rows keep coming to one bank per partition
+    back_pressure(4, 100, 200, 40);
+    hot_fragment(3, 8);
+
+    // Results held at the egress for a long stretch
+    back_pressure(3);
+    build_and_probe(0, 96, 50, 30, 10);
+    wait_sent();
+    cycles(300);
+    back_pressure(0);
+    wait_quiet();
+
+    // A few results held in the egress registers after their partitions
+    // have had every credit back and gone idle
+    keys[0] = emit_key(0);
+    keys[1] = emit_key(5);
+    keys[2] = 64'h0;
+    foreach (hot_right[i]) begin
+      if (keys[2] == 64'h0 && model.right_flagged(hot_right[i])) begin
+        h       = reference_hash(hot_right[i]);
+        keys[2] = bloom_hit_key(hot_right[i], int'(h[60:58]), int'(h[57:51]));
+      end
+    end
+    keys[3] = emit_key(7);
+    back_pressure(3);
+    send_rows(BEAT_LEFT, 4'b1111, keys, ids);
+    wait_sent();
+    cycles(100);
+    back_pressure(0);
+    wait_quiet();
+    expect_outcome(ids[0], LEFT_EMITTED, "row held in the egress register");
+    expect_outcome(ids[2], LEFT_FLAG_SPILL, "spill held in the egress register");
     if (both_lanes_cycles == 0) begin
       fail("no cycle had an emit and a spill transferred together");
     end
@@ -952,6 +1267,43 @@ module izoard_tb;
     expect_outcome(second[1], LEFT_EMITTED, "emitted key again after CLEAR");
     expect_outcome(second[2], LEFT_FULL_SPILL, "K's neighbour after CLEAR, bucket full");
     expect_outcome(second[3], LEFT_MATCHED, "the second fragment's key");
+
+    clear_rounds();
+  endtask
+
+  // Rounds of one insert per bank, CLEAR, then a key with the same bucket and
+  // Bloom bits, so that a probe of the first key reads the right table after
+  // CLEAR. Five inserts per bank and round move the insert queue on by one
+  // entry, so the last insert before CLEAR takes every entry in turn.
+  task automatic clear_rounds();
+    logic [63:0] first [$];
+    logic [63:0] right [$];
+    logic [63:0] h;
+    int          emitted;
+    for (int round = 0; round < 4; round++) begin
+      first.delete();
+      for (int g = 0; g < PARTITIONS * BANKS; g++) begin
+        first.push_back(make_key(g / BANKS, g % BANKS, rng.below(BUCKETS), 51'(rng.next())));
+      end
+      send_list(BEAT_RIGHT, first);
+      command(CMD_CLEAR);
+
+      right.delete();
+      for (int g = 0; g < PARTITIONS * BANKS; g++) begin
+        h = reference_hash(first[g]);
+        right.push_back(bloom_hit_key(first[g], g % BANKS, int'(h[57:51])));
+      end
+      for (int g = 0; g < 2 * PARTITIONS * BANKS; g++) begin
+        right.push_back(make_key((g / BANKS) % PARTITIONS, g % BANKS, rng.below(BUCKETS), 51'(rng.next())));
+      end
+      send_list(BEAT_RIGHT, right);
+      emitted = model.rows_of_outcome[LEFT_EMITTED];
+      send_list(BEAT_LEFT, first);
+      wait_quiet();
+      if (model.rows_of_outcome[LEFT_EMITTED] - emitted < PARTITIONS * BANKS - 2) begin
+        fail($sformatf("CLEAR round %0d: %0d cleared keys emitted", round, model.rows_of_outcome[LEFT_EMITTED] - emitted));
+      end
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -1238,7 +1590,16 @@ module izoard_tb;
     end
     rng      = new(64'(seed) * 64'h1000_0001 + 64'h5EED);
     model    = new();
-    row_base = 32'(rng.next()) & 32'hF000_0000;
+
+    // The stimulus places keys through the inverse hash
+    for (int i = 0; i < 16; i++) begin
+      logic [63:0] key;
+      key = 64'(i) * 64'h9E37_79B9_7F4A_7C15;
+      if (reference_unhash(reference_hash(key)) != key) begin
+        fail($sformatf("reference hash of key %016h does not invert", key));
+      end
+    end
+    row_base = 32'(rng.next());
 
     // Reset at its minimum length from the start state
     rst_n = 1'b0;
@@ -1248,10 +1609,10 @@ module izoard_tb;
 
     case (test_name)
       "directed":      begin cycle_limit = 20000;  run_directed(); end
-      "spills":        begin cycle_limit = 20000;  run_spills(); end
+      "spills":        begin cycle_limit = 60000;  run_spills(); end
       "backpressure":  begin cycle_limit = 60000;  run_backpressure(); end
       "commands":      begin cycle_limit = 20000;  run_commands(); end
-      "clear_reprobe": begin cycle_limit = 20000;  run_clear_reprobe(); end
+      "clear_reprobe": begin cycle_limit = 40000;  run_clear_reprobe(); end
       "reset":         begin cycle_limit = 40000;  run_reset(); end
       "latency":       begin cycle_limit = 20000;  run_latency(); end
       "workload":      begin cycle_limit = 40000;  run_workload(5600, 5600, 35, 20, "probe_rows_per_cycle", 3.99); end
@@ -1287,6 +1648,7 @@ module izoard_tb;
              test_name, seed, cycle, model.rows_of_outcome[0], model.rows_of_outcome[1], model.rows_of_outcome[2],
              model.rows_of_outcome[3], model.rows_of_outcome[4], model.rows_of_outcome[5], model.rows_of_outcome[6],
              model.rows_of_outcome[7]);
+    $display("INFO cycles with both ready inputs low: %0d", held_cycles);
     $display("INFO top beats counted over the rows and other beats: +0 %0d times, +1 %0d, +2 %0d",
              model.beat_offsets[0], model.beat_offsets[1], model.beat_offsets[2]);
     finish_run("");

@@ -62,19 +62,50 @@ package izoard_tb_pkg;
   } top_snapshot_t;
 
   // -------------------------------------------------------------------------
-  // Key fields
+  // Key hash and fields
   // -------------------------------------------------------------------------
+
+  // Three xorshift steps, written here from the specification rather than
+  // taken from the design's package
+  function automatic logic [63:0] reference_hash(logic [63:0] key);
+    logic [63:0] x;
+    x = key;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    return x;
+  endfunction
+
+  // Each step undone by repeating it until the shift leaves the word
+  function automatic logic [63:0] reference_unhash(logic [63:0] h);
+    logic [63:0] x;
+    logic [63:0] y;
+    x = h;
+    y = x;
+    for (int s = 17; s < 64; s += 17) begin
+      y = y ^ (x << s);
+    end
+    x = y;
+    for (int s = 7; s < 64; s += 7) begin
+      y = y ^ (x >> s);
+    end
+    x = y;
+    for (int s = 13; s < 64; s += 13) begin
+      y = y ^ (x << s);
+    end
+    return y;
+  endfunction
 
   function automatic int hash_partition(logic [63:0] key);
     logic [63:0] h;
-    h = key_hash(key);
+    h = reference_hash(key);
     return int'(h[63:61]);
   endfunction
 
   function automatic logic [63:0] make_key(int partition, int bank, int bucket, logic [50:0] quotient);
     logic [63:0] h;
     h = {3'(partition), 3'(bank), 7'(bucket), quotient};
-    return key_unhash(h);
+    return reference_unhash(h);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -256,7 +287,7 @@ package izoard_tb_pkg;
 
     function bit right_flagged(logic [63:0] key);
       logic [63:0] h;
-      h = key_hash(key);
+      h = reference_hash(key);
       return right_word[(int'(h[63:61]) * BANKS + int'(h[60:58])) * BUCKETS + int'(h[57:51])][104];
     endfunction
 
@@ -319,7 +350,7 @@ package izoard_tb_pkg;
       int           found;
       int           outcome;
 
-      h         = key_hash(key);
+      h         = reference_hash(key);
       partition = int'(h[63:61]);
       index     = (partition * BANKS + int'(h[60:58])) * BUCKETS + int'(h[57:51]);
 
