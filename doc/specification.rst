@@ -335,7 +335,10 @@ Distinct        Bank insert queue, partition result queue
 
 The insert queue counts as full for a read when it holds INSERT_LIMIT entries,
 with the reads already granted counted in. INSERT_LIMIT is a parameter of the
-partition, 3 in this revision.
+partition, 3 in this revision. Under this revision's fixed priority a queued
+insert always takes its bank first, so a read is granted only with its bank's
+insert queue empty and the limit does not bind. It binds once a read may win
+over a queued insert.
 
 4.4 Forwarding
 --------------
