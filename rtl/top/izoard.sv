@@ -11,7 +11,9 @@ module izoard
   input  logic                   rst_n,
   input  logic                   scan_mode,
   input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out,
 
   // Ingress
@@ -75,9 +77,9 @@ module izoard
   // Each side, and the counters, run on a gate of the root clock that closes
   // when nothing is offered, held or owed there. The west gate opens in the
   // cycle in which a beat is offered, because the ingress register must take
-  // it at once. The east gate stays open while any partition clock runs,
-  // since a partition can only send a result or a credit pulse on its own
-  // clock edge.
+  // it at once. The east gate stays open for the cycle after every partition
+  // clock edge, since a partition can only send a result on its own edge.
+  // Each enable is made from signals of its own column only.
   logic clk_west;
   logic clk_east;
   logic clk_counters;
@@ -134,7 +136,6 @@ module izoard
   logic         hash_config;
   logic         clear_leave;
   logic         drained;
-  logic         stall;
 
   izoard_ingress u_ingress (
     .clk             (clk_west),
@@ -196,29 +197,53 @@ module izoard
   logic [1:0]            queue_type [PARTITIONS];
   logic [92:0]           queue_data [PARTITIONS];
   logic [PARTITIONS-1:0] credits_home;
-  logic [PARTITIONS-1:0] link_busy;
-  logic                  counters_busy;
-
-  assign stall = hash_read_counters && counters_busy;
+  logic [PARTITIONS-1:0] clock_request;
+  logic                  event_beat;
+  logic [2:0]            event_right_rows;
+  logic [2:0]            event_left_rows;
+  logic                  event_command;
+  logic                  event_reserved;
+  logic                  event_unknown;
+  logic                  event_read_counters;
+  logic                  event_clear;
+  logic                  events_pending;
+  logic                  response_done;
+  logic                  response_busy;
 
   izoard_crossbar #(
     .PARTITIONS (PARTITIONS),
     .DEPTH      (8)
   ) u_crossbar (
-    .clk              (clk_west),
-    .rst_n            (top_rst_n),
-    .hash_valid       (hash_valid),
-    .hash_type        (hash_type),
-    .hash_destination (hash_destination),
-    .hash_need        (hash_need),
-    .hash_value       (hash_value),
-    .hash_row_id      (hash_row_id),
-    .stall            (stall),
-    .leave            (leave),
-    .pop              (queue_pop),
-    .nonempty         (queue_nonempty),
-    .head_type        (queue_type),
-    .head_data        (queue_data)
+    .clk                 (clk_west),
+    .rst_n               (top_rst_n),
+    .hash_valid          (hash_valid),
+    .hash_type           (hash_type),
+    .hash_command        (hash_command),
+    .hash_clear          (hash_clear),
+    .hash_read_counters  (hash_read_counters),
+    .hash_unknown        (hash_unknown),
+    .hash_reserved       (hash_reserved),
+    .hash_rows           (hash_rows),
+    .hash_destination    (hash_destination),
+    .hash_need           (hash_need),
+    .hash_value          (hash_value),
+    .hash_row_id         (hash_row_id),
+    .leave               (leave),
+    .pop                 (queue_pop),
+    .nonempty            (queue_nonempty),
+    .head_type           (queue_type),
+    .head_data           (queue_data),
+    .event_beat          (event_beat),
+    .event_right_rows    (event_right_rows),
+    .event_left_rows     (event_left_rows),
+    .event_command       (event_command),
+    .event_reserved      (event_reserved),
+    .event_unknown       (event_unknown),
+    .event_read_counters (event_read_counters),
+    .event_clear         (event_clear),
+    .events_pending      (events_pending),
+    .response_done       (response_done),
+    .response_busy       (response_busy)
   );
 
   logic [PARTITIONS-1:0] req_valid;
@@ -229,25 +254,27 @@ module izoard
 
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_link
     izoard_request_link u_request_link (
-      .clk          (clk_west),
-      .rst_n        (top_rst_n),
-      .nonempty     (queue_nonempty[k]),
-      .head_type    (queue_type[k]),
-      .head_data    (queue_data[k]),
-      .pop          (queue_pop[k]),
-      .req_valid    (req_valid[k]),
-      .req_credit   (req_credit[k]),
-      .req_type     (req_type[k]),
-      .req_hash     (req_hash[k]),
-      .req_row_id   (req_row_id[k]),
-      .credits_home (credits_home[k]),
-      .busy         (link_busy[k])
+      .clk           (clk_west),
+      .rst_n         (top_rst_n),
+      .incoming      (hash_valid && hash_need[k][1]),
+      .nonempty      (queue_nonempty[k]),
+      .head_type     (queue_type[k]),
+      .head_data     (queue_data[k]),
+      .pop           (queue_pop[k]),
+      .req_valid     (req_valid[k]),
+      .req_credit    (req_credit[k]),
+      .req_type      (req_type[k]),
+      .req_hash      (req_hash[k]),
+      .req_row_id    (req_row_id[k]),
+      .credits_home  (credits_home[k]),
+      .clock_request (clock_request[k])
     );
   end
 
   assign drained = (&credits_home) && !(|queue_nonempty);
 
-  assign west_enable = !port_rst_n || in_valid || ingress_busy || hash_valid || (|link_busy);
+  assign west_enable = !port_rst_n || in_valid || ingress_busy || hash_valid || (|clock_request) || events_pending
+                    || response_busy;
 
   // ---------------------------------------------------------------------------
   // Result links and merge queues
@@ -300,6 +327,7 @@ module izoard
   logic        packer_busy;
   logic        spill_busy;
   logic        counters_active;
+  logic        clocks_running;
 
   izoard_lane_packer #(
     .PARTITIONS (PARTITIONS)
@@ -343,26 +371,26 @@ module izoard
   );
 
   izoard_counters u_counters (
-    .clk                (clk_counters),
-    .rst_n              (top_rst_n),
-    .leave              (leave),
-    .hash_type          (hash_type),
-    .hash_rows          (hash_rows),
-    .hash_command       (hash_command),
-    .hash_clear         (hash_clear),
-    .hash_read_counters (hash_read_counters),
-    .hash_unknown       (hash_unknown),
-    .hash_reserved      (hash_reserved),
-    .hash_valid         (hash_valid),
-    .egress_valid       ((|out_valid) || spill_valid),
-    .emitted            (emitted),
-    .spilled            (spilled),
-    .busy               (counters_busy),
-    .active             (counters_active),
-    .response_valid     (response_valid),
-    .response_value     (response_value),
-    .response_row_id    (response_row_id),
-    .response_pop       (response_pop)
+    .clk                 (clk_counters),
+    .event_clk           (clk_root),
+    .rst_n               (top_rst_n),
+    .event_beat          (event_beat),
+    .event_right_rows    (event_right_rows),
+    .event_left_rows     (event_left_rows),
+    .event_command       (event_command),
+    .event_reserved      (event_reserved),
+    .event_unknown       (event_unknown),
+    .event_read_counters (event_read_counters),
+    .event_clear         (event_clear),
+    .egress_valid        ((|out_valid) || spill_valid),
+    .emitted             (emitted),
+    .spilled             (spilled),
+    .active              (counters_active),
+    .response_valid      (response_valid),
+    .response_value      (response_value),
+    .response_row_id     (response_row_id),
+    .response_pop        (response_pop),
+    .response_done       (response_done)
   );
 
   // ---------------------------------------------------------------------------
@@ -374,7 +402,7 @@ module izoard
   logic [PARTITIONS-1:0] gate_enable;
   logic [PARTITIONS-1:0] partition_clk;
 
-  assign partition_busy = link_busy | credits_pending;
+  assign partition_busy = clock_request | credits_pending;
 
   izoard_gate_control #(
     .PARTITIONS (PARTITIONS)
@@ -384,15 +412,16 @@ module izoard
     .partition_rst_n (partition_rst_n),
     .busy            (partition_busy),
     .stat_idle       (stat_idle),
-    .gate_enable     (gate_enable)
+    .gate_enable     (gate_enable),
+    .clocks_running  (clocks_running)
   );
 
-  // East side and counter enables. The counters take each beat as it leaves
-  // the hash register and each egress transfer, and the spill lane takes
-  // their response beats.
+  // East side and counter enables. The counters take each event from their
+  // input registers and each egress transfer, and the spill lane takes their
+  // response beats.
   assign egress_busy     = (|merge_busy) || packer_busy || spill_busy;
-  assign east_enable     = !port_rst_n || (|gate_enable) || egress_busy || counters_busy;
-  assign counters_enable = !port_rst_n || hash_valid || (|out_valid) || spill_valid || counters_active;
+  assign east_enable     = !port_rst_n || clocks_running || egress_busy || response_valid;
+  assign counters_enable = !port_rst_n || (|out_valid) || spill_valid || counters_active;
 
   izoard_clock_gate u_partition_gate_0 (
     .clk         (clk_root),

@@ -11,16 +11,15 @@ module izoard_gate_control #(
   input  logic [PARTITIONS-1:0] partition_rst_n,
   input  logic [PARTITIONS-1:0] busy,
   input  logic [PARTITIONS-1:0] stat_idle,
-  output logic [PARTITIONS-1:0] gate_enable
+  output logic [PARTITIONS-1:0] gate_enable,
+  output logic                  clocks_running
 );
 
   localparam int COUNT_WIDTH = $clog2(IDLE_CYCLES + 1);
 
   logic [PARTITIONS-1:0]  stat_idle_q;
   logic [PARTITIONS-1:0]  quiet;
-  logic [PARTITIONS-1:0]  settled;
-  logic [PARTITIONS-1:0]  gate_enable_next;
-  logic                   update;
+  logic [PARTITIONS-1:0]  limit;
   logic [COUNT_WIDTH-1:0] idle_count [PARTITIONS];
 
   // Status input register. It loads every cycle, so that the long wire from
@@ -33,35 +32,45 @@ module izoard_gate_control #(
     end
   end
 
+  // busy comes from registers in the two columns, so each gate's logic
+  // here is kept to a few gates behind its wire, without a shared load
+  // enable across the partitions.
   assign quiet = stat_idle_q & ~busy;
 
-  // The idle count stops at zero while a partition works and at
-  // IDLE_CYCLES once it is idle, and the gate enable follows it
   always_comb begin
     for (int k = 0; k < PARTITIONS; k++) begin
-      settled[k]          = quiet[k] ? (idle_count[k] == COUNT_WIDTH'(IDLE_CYCLES)) : (idle_count[k] == '0);
-      gate_enable_next[k] = !partition_rst_n[k] || !quiet[k] || (idle_count[k] != COUNT_WIDTH'(IDLE_CYCLES));
+      limit[k] = (idle_count[k] == COUNT_WIDTH'(IDLE_CYCLES));
     end
   end
 
-  // Idle counts and enables load together, and only while one of them moves
-  assign update = !(&settled) || (gate_enable_next != gate_enable);
-
+  // Idle counts stop at IDLE_CYCLES, and each gate closes when its count
+  // gets there
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_enable <= '1;
       for (int k = 0; k < PARTITIONS; k++) begin
         idle_count[k] <= '0;
       end
-    end else if (update) begin
-      gate_enable <= gate_enable_next;
+    end else begin
       for (int k = 0; k < PARTITIONS; k++) begin
+        gate_enable[k] <= !partition_rst_n[k] || !quiet[k] || !limit[k];
         if (!quiet[k]) begin
           idle_count[k] <= '0;
-        end else if (idle_count[k] != COUNT_WIDTH'(IDLE_CYCLES)) begin
+        end else if (!limit[k]) begin
           idle_count[k] <= idle_count[k] + 1'b1;
         end
       end
+    end
+  end
+
+  // Any partition clock ran in the previous cycle, registered for the east
+  // gate. A partition changes its outputs only on its own clock edge, so the
+  // east side must take the edge after every such edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clocks_running <= 1'b1;
+    end else begin
+      clocks_running <= |gate_enable;
     end
   end
 

@@ -117,7 +117,17 @@ module izoard_merge_queue
     end
   end
 
-  assign credits_pending = (pending != '0);
-  assign busy            = input_valid || !empty || credits_pending || res_credit;
+  // Credits owed, for the root gate control. A pop already counts, so the
+  // gate still opens in time for the credit pulse although this register
+  // adds a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_pending <= 1'b1;
+    end else begin
+      credits_pending <= (pending != '0) || pop;
+    end
+  end
+
+  assign busy = input_valid || !empty || credits_pending || res_credit;
 
 endmodule

@@ -8,7 +8,8 @@ module izoard_request_link
   input  logic        clk,
   input  logic        rst_n,
 
-  // Crossbar queue head
+  // Crossbar queue head, and a row on its way to the queue
+  input  logic        incoming,
   input  logic        nonempty,
   input  logic [1:0]  head_type,
   input  logic [92:0] head_data,
@@ -23,12 +24,13 @@ module izoard_request_link
 
   // Status
   output logic        credits_home,
-  output logic        busy
+  output logic        clock_request
 );
 
   localparam int COUNT = $clog2(REQUEST_CREDITS + 1);
 
   logic             credit_in;
+  logic             busy;
   logic             update;
   logic [COUNT-1:0] credits;
   logic [1:0]       type_n;
@@ -77,5 +79,16 @@ module izoard_request_link
 
   assign credits_home = (credits == COUNT'(REQUEST_CREDITS)) && !credit_in && !req_valid;
   assign busy         = nonempty || !credits_home;
+
+  // Partition clock request for the root gate control. A row in the hash
+  // register already counts, so the gate still opens in time for the request
+  // pin although this register adds a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_request <= 1'b1;
+    end else begin
+      clock_request <= incoming || busy;
+    end
+  end
 
 endmodule
