@@ -115,9 +115,11 @@ command is decoded. in_ready stays low from the CONFIG beat that carries CLEAR
 until every partition has finished its sweep.
 
 READ_COUNTERS makes each partition send its counters after its earlier results,
-on its own result link, and the top send its own counters when the command is
-decoded. All response beats leave on the spill lane. The response beat format
-is given in the interface document.
+on its own result link. The top samples its own counters two cycles after the
+command leaves the hash register (section 5). All response beats leave on the
+spill lane. A second READ_COUNTERS waits in the hash register until the spill
+lane has taken the last top response beat of the first one, and for two cycles
+more. The response beat format is given in the interface document.
 
 2.4 Clear sweep after reset
 ---------------------------
@@ -396,6 +398,32 @@ spill lane, taken round robin from the merge queue heads and the top's own
 responses. A merge queue is read in order, so a partition's response follows
 its earlier results.
 
+4.7 Column crossings
+--------------------
+
+The top logic stands in two columns at the ends of the spine, about 750 um
+apart. Ingress, hash, crossbar, request links and the event registers are in
+the west. Merge queues, lane packer, spill lane and counters are in the east.
+The root gate control and the reset block stand at the spine centre. Every
+signal that passes between the columns, or between the top and a partition,
+leaves a register and is taken by a register, so each crossing has a cycle of
+its own. The crossings are listed below.
+
+====================================  ===========================  ==============================
+Crossing                              Launched by                  Taken by
+====================================  ===========================  ==============================
+Requests                              West link registers          Partition pin registers
+Request credits                       Partition                    West credit registers
+Results                               Partition                    East result input registers
+Result credits                        East merge queue registers   Partition pin registers
+stat_idle                             Partition                    Gate control
+Clock requests, credits owed          Link and merge queues        Gate control
+Clocks running                        Gate control                 East region gate enable
+Counter events and commands           West crossbar registers      East counter input registers
+Response done                         East counters                West busy register
+Resets                                Reset block                  Partitions and both columns
+====================================  ===========================  ==============================
+
 5 Counters
 ==========
 
@@ -433,12 +461,18 @@ Index  Name                  Counts
 7      rows_spilled          Spill beats of type 1 and 2 transferred
 =====  ====================  ===============================================
 
-Top counters are read as they stand when READ_COUNTERS is decoded. A command
-acts on the counts of the beats before it. READ_COUNTERS is counted after its
-own response, and CLEAR is not counted, so a READ_COUNTERS right after CLEAR
-reads zero in every top counter. The egress counters include only the rows that have left the ports by
-that cycle, so after a CLEAR they can count rows of an earlier fragment that
-leave later.
+The top counters stand in the east column beside the spill lane. Every beat
+event and command is registered in the west as its beat leaves the hash
+register, in cycle t, and taken by an input register of the counters in cycle
+t + 2. READ_COUNTERS samples the counters at the end of cycle t + 2, so the
+ingress counters hold every beat before the command and none after it, and the
+egress counters hold every transfer up to and including cycle t. READ_COUNTERS
+is counted after its own response, and CLEAR is not counted, so a READ_COUNTERS
+right after CLEAR reads zero in every top counter. CLEAR sets the counters to
+zero at the end of cycle t + 2. The egress counters then count the transfers
+from cycle t + 2 on, which can include rows of an earlier fragment.
+
+
 
 6 Clocks, resets and modes
 ==========================
@@ -470,19 +504,27 @@ A partition sees one clock port, clk_core. Each partition's clock passes a root
 clock gate at the top, near the spine centre. The gate is open while the top is
 in reset, while the partition reset is stretched, while that partition has
 requests queued, request credits outstanding or result credits to return, and
-until stat_idle has read high for 8 cycles with nothing outstanding.
+until stat_idle has read high for 8 cycles with nothing outstanding. The
+queued requests and the credits owed are registered in their own columns before
+they reach the gate control at the spine centre. A row in the hash register
+already counts as a request for its partition, and a merge queue pop counts as
+a credit owed, so the gate opens one cycle before a request or a credit pulse
+reaches the partition pin, and closes one cycle later than the idle count alone
+gives.
 
 The top's own registers sit behind three region clock gates on the root clock,
 so that the top draws almost no clock power between query fragments. The
 ingress gate covers ingress, hash, crossbar and request links, and opens in the
 cycle in which in_valid rises, since the ingress register must take the beat at
 once. The egress gate covers the merge queues, lane packer and spill lane, and
-is open while any root clock gate is open or the egress holds anything. The
+is open in the cycle after any root clock gate was open, and while the egress
+holds a result, owes a result credit or has a top response to send. The
 counter gate covers the top counters and is open while an event or response is
 pending. All three are open while the top is in reset. Inside the regions,
 synthesis infers further clock gates from the registers' load enables. Only the
-reset synchronizer, the root gate control and the capture clock controller, 26
-flops in all, stay on the free-running clock.
+reset synchronizer and stretch, the root gate control, the capture clock
+controller and the counters' event input registers, 84 flops in all, stay on
+the free-running clock.
 
 6.2 Modes
 ---------
