@@ -30,3 +30,13 @@ set egress_budget  400
 set test_budget    450
 
 source constraints/izoard_common.sdc
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# With scan_en held low, no flop takes its scan input, so scan_in is never
+# sampled, and the tester reads scan_out only in shift mode. Both keep their
+# full budget in the shift mode constraints.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to   [get_ports {scan_out[*]}]

@@ -92,8 +92,14 @@ set column_fill    0.60
 set west_modules   {u_ingress.* u_hash.* u_crossbar.* g_link* u_counters.*}
 set east_modules   {g_merge* u_lane_packer.* u_spill_lane.*}
 
-# Share of a row's width that the fixed link registers take, leaving room for
-# the gates and buffers that join them
+# Each partition's link registers are spread over a band of rows of this
+# height, so that its links rise to M6 at many heights. In the west column
+# the easternmost partition's band lies next to the spine, in the east
+# column the westernmost one's, which evens out the link lengths.
+set link_band      16.0
+
+# Share of a row's width that the fixed counter registers take, leaving room
+# for the gates and buffers that join them
 set link_fill      0.6
 
 # Counter registers fixed by name in each column
@@ -114,8 +120,18 @@ set row_min_width  14.0
 set tap_distance   25.0
 
 # Root clock cells stand at the spine centre, above the middle gap of the
-# lower row through which the clock port's wire comes up
-set root_clock_cells {u_clock_root.u_capture_gate.u_icg u_clock_root.u_root_mux.* u_partition_gate_*}
+# lower row through which the clock and reset ports' wires come up. The
+# reset synchronizers, the root gate control and the capture controller's
+# registers stand with them. The reset block's later stages stay free, since
+# they reset registers in both columns.
+set root_clock_cells {u_clock_root.u_capture_gate.u_icg u_clock_root.u_root_mux.* u_counters_gate.u_icg}
+set centre_registers {u_reset.u_reset_sync.* u_gate_control.* u_clock_root.u_capture_control.*}
+
+# Each partition's root gate stands in the spine at its clock pin, and the
+# side region gates at the spine's end of their columns. The counter gate
+# stays at the centre, since its registers stand in both columns.
+set partition_gate   u_partition_gate_%d.u_icg
+set region_gates     {west {u_west_gate.u_icg} east {u_east_gate.u_icg}}
 
 # ===========================================================================
 # Pins
@@ -176,6 +192,38 @@ proc link_nets {} {
   return [lsort -unique $nets]
 }
 
+# The links that cross the partitions are held to the top layers. Buffers
+# that repair puts in a link take over its layers, so the nets that stay
+# inside a column are set free again, and their registers' pins reach the
+# top layers only where the wire leaves the column.
+proc hold_link_layers {} {
+  set_net_routing -layers $::link_layers [get_nets [link_nets]]
+  set edges {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set west_edge [tcl::mathfunc::min {*}$edges]
+  set east_edge [tcl::mathfunc::max {*}$edges]
+  set free {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} continue
+    set low  {}
+    set high {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {$low eq "" || [$box xMin] < $low}  { set low  [$box xMin] }
+      if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+    }
+    if {$low ne "" && ($high <= $west_edge || $low >= $east_edge)} {
+      lappend free [$net getName]
+    }
+  }
+  set_net_routing -reset [get_nets $free]
+  utl::info FLW 40 "links: [llength [link_nets]] nets held to $::link_layers, [llength $free] column nets left free"
+}
+
 set place_density 0.60
 set cell_padding  1
 
@@ -189,6 +237,21 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew    60
 set clock_wire_layer  M5
+
+# Own trunk from the root mux along the spine to the columns, with taps at
+# the partitions' root gates. Its buffers stand this far apart at most, in
+# the spine row this many rows below its centre.
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set trunk_step        100.0
+set trunk_row         -4
+set trunk_layers      M6-M7
+
+# Branches that end early get delay cells until they meet the registers in
+# the columns: the partition gates, counting the partition's own insertion
+# at the slow corner (155 to 234 ps in its view), and the centre registers
+set partition_insertion 195.0
+set delay_cell          HB4xp67_ASAP7_75t_L
+set delay_tolerance     15.0
 
 # ===========================================================================
 # Timing repair

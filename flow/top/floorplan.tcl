@@ -134,18 +134,20 @@ create_blockage -soft -region [list $row_west [expr {$upper_y + $partition_heigh
 # Ports
 # ---------------------------------------------------------------------------
 
-# Clocks enter the south edge below the middle gap of the lower row, which
-# leads straight up to the centre of the spine and the root clock gates.
+# Clocks and reset enter the south edge below the middle gap of the lower
+# row, which leads straight up to the centre of the spine, the root clock
+# gates and the reset synchronizers.
 set middle_x [expr {[[[$block findInst u_partition_6] getBBox] xMin] / double($dbu) - $gap_width / 2}]
 place_pin -pin_name clk_core -layer $clock_pin_layer -location [list [expr {$middle_x - 1.2}] 0] -force_to_die_boundary
 place_pin -pin_name scan_clk -layer $clock_pin_layer -location [list [expr {$middle_x + 1.2}] 0] -force_to_die_boundary
+place_pin -pin_name rst_n    -layer $clock_pin_layer -location [list [expr {$middle_x + 0.0}] 0] -force_to_die_boundary
 
 set ingress_ports {}
 set egress_ports  {}
 set south_ports   {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk_core scan_clk}} {
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk_core scan_clk rst_n}} {
     continue
   }
   switch -glob $name {
@@ -263,24 +265,49 @@ set west_high   [expr {$row_west - 0.5}]
 set east_low    [snap_up [expr {$row_east + 0.5}] $site_width]
 set east_high   [expr {$die_width - $core_margin - 0.5}]
 
-# Upper-row partitions' banks stand above the spine's level, lower-row ones below
-set bank_up $spine_y
-set bank_down [expr {$spine_y - $row_height}]
+# Spreads registers evenly over the rows of a band, the same number in each
+# used row and evenly across the column's width
+proc spread_bank {insts x_low x_high y_low y_high} {
+  set count    [llength $insts]
+  set rows     [expr {int(round(($y_high - $y_low) / $::row_height))}]
+  set per_row  [expr {int(ceil(double($count) / $rows))}]
+  set used     [expr {int(ceil(double($count) / $per_row))}]
+  set slot     [expr {($x_high - $x_low) / $per_row}]
+  set index 0
+  foreach inst $insts {
+    set row   [expr {$index / $per_row}]
+    set y     [expr {$y_low + int($row * double($rows) / $used) * $::row_height}]
+    set width [expr {double([[$inst getMaster] getWidth]) / $::dbu}]
+    set x     [snap_near [expr {$x_low + ($index % $per_row + 0.5) * $slot - $width / 2}] $::site_width]
+    set x     [clear_of_taps $x $y $width]
+    set orientation [expr {round(($y - $::core_margin) / $::row_height) % 2 ? "MX" : "R0"}]
+    place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
+    incr index
+  }
+}
+
+# Upper-row partitions' bands stand above the spine's level, lower-row ones
+# below, which leaves the row at the spine's level to the region gates. A
+# band's rank counts from the spine outward.
+set band [snap_near $link_band $row_height]
 for {set index 0} {$index < 8} {incr index} {
   set requests [link_registers "g_link\\\[$index\\\].u_request_link.*"]
   set results  [link_registers "g_merge\\\[$index\\\].u_merge_queue.input_*"]
   lappend results {*}[link_registers "g_merge\\\[$index\\\].u_merge_queue.res_credit*"]
-  if {$index < 4} {
-    set y_next [place_bank $requests $west_low $west_high $bank_up 1 $link_fill]
-    place_bank $results $east_low $east_high $bank_up 1 $link_fill
-    set bank_up $y_next
-  } else {
-    set y_next [place_bank $requests $west_low $west_high $bank_down -1 $link_fill]
-    place_bank $results $east_low $east_high $bank_down -1 $link_fill
-    set bank_down $y_next
+  foreach {column insts x_low x_high rank} [list \
+      west $requests $west_low $west_high [expr {3 - $index % 4}] \
+      east $results  $east_low $east_high [expr {$index % 4}]] {
+    if {$index < 4} {
+      set y_low [expr {$spine_y + $row_height + $rank * $band}]
+    } else {
+      set y_low [expr {$spine_y - ($rank + 1) * $band}]
+    }
+    spread_bank $insts $x_low $x_high $y_low [expr {$y_low + $band}]
   }
 }
-utl::info FLW 22 [format "links: registers from y %.2f to %.2f um in both columns" [expr {$bank_down + $row_height}] $bank_up]
+set bank_up   [expr {$spine_y + $row_height + 4 * $band}]
+set bank_down [expr {$spine_y - 4 * $band}]
+utl::info FLW 22 [format "links: registers from y %.2f to %.2f um in both columns" $bank_down $bank_up]
 
 # The event counters are fixed by name as well. Those that the accept
 # decision loads, the stall and the snapshot among them, stand in the west;
@@ -302,21 +329,62 @@ foreach {column patterns} $column_anchors {
 # Root clock cells
 # ---------------------------------------------------------------------------
 
-# The capture gate, the root mux and the partition gates go in a row at the
-# spine centre, so that every partition clock pin is about as far away.
-# They are fixed, so each steps over the taps of its row.
-set root_x [snap_near [expr {$middle_x - 6.0}] $site_width]
-set root_y $spine_y
-foreach inst [$block getInsts] {
-  foreach pattern $root_clock_cells {
-    if {[string match $pattern [$inst getName]]} {
-      set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-      set root_x [clear_of_taps $root_x $root_y $width]
-      place_inst -name [$inst getName] -location [list $root_x $root_y] -status FIRM
-      set root_x [snap_up [expr {$root_x + $width + 0.2}] $site_width]
-      break
+# The capture gate and the root mux go in a row at the spine centre, and the
+# reset block, the gate control and the capture controller's registers in
+# the rows around them. All are fixed, so each steps over the taps of its row.
+proc place_row {insts x y} {
+  foreach inst $insts {
+    set width [expr {double([[$inst getMaster] getWidth]) / $::dbu}]
+    set x [clear_of_taps $x $y $width]
+    set orientation [expr {round(($y - $::core_margin) / $::row_height) % 2 ? "MX" : "R0"}]
+    place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
+    set x [snap_up [expr {$x + $width + 0.2}] $::site_width]
+  }
+}
+
+proc named_insts {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found [list $name $inst]
+        break
+      }
     }
   }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+place_row [named_insts $root_clock_cells] [snap_near [expr {$middle_x - 6.0}] $site_width] $spine_y
+set centre [lmap inst [named_insts $centre_registers] {
+  expr {[regexp {^SDFH|^DFF} [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set centre_x [snap_near [expr {$middle_x - 10.0}] $site_width]
+for {set start 0; set row 1} {$start < [llength $centre]} {incr start 12; incr row} {
+  set y [expr {$spine_y + ($row % 2 ? 1 : -1) * (($row + 1) / 2) * $row_height}]
+  place_row [lrange $centre $start [expr {$start + 11}]] $centre_x $y
+}
+utl::info FLW 24 "centre: [llength $centre] registers fixed around the root mux"
+
+# Each partition's root gate stands in the spine's outer row on its side,
+# right at the partition's clock pin
+set gate_row_upper [expr {[snap_near [expr {$spine_high - $partition_halo}] $row_height] - 2 * $row_height}]
+set gate_row_lower [expr {[snap_near [expr {$spine_low + $partition_halo}] $row_height] + $row_height}]
+for {set index 0} {$index < 8} {incr index} {
+  set partition [$block findInst u_partition_$index]
+  set clock_pin [$partition findITerm clk_core]
+  set pin_x [expr {[[$clock_pin getBBox] xMin] / double($dbu)}]
+  set gate  [$block findInst [format $partition_gate $index]]
+  set width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
+  set y [expr {$index < 4 ? $gate_row_upper : $gate_row_lower}]
+  place_row [list $gate] [snap_near [expr {$pin_x - $width / 2}] $site_width] $y
+}
+
+# Region gates at the spine's end of their columns, on its inner edge
+foreach {column patterns} $region_gates {
+  set x [expr {$column eq "west" ? [snap_near [expr {$west_high - 6.0}] $site_width] : $east_low}]
+  place_row [named_insts $patterns] $x $spine_y
 }
 
 # ---------------------------------------------------------------------------

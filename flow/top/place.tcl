@@ -37,6 +37,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+hold_link_layers
 
 # ---------------------------------------------------------------------------
 # Results

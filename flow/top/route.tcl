@@ -9,7 +9,7 @@ read_timing_views {slow fast}
 read_constraints 1
 apply_routing_layers
 set block [ord::get_db_block]
-set_net_routing -layers $link_layers [get_nets [link_nets]]
+hold_link_layers
 
 # ---------------------------------------------------------------------------
 # Global route

@@ -47,8 +47,11 @@ views at SS, TT and FF are built by `make partition-views`.
 The top is open. It reaches GDS, but setup misses by about 0.5 ns, the clock
 tree misses its insertion and skew targets, and the router leaves violations
 at the west link bank (`runs/top-first-place.rst`). That run predates the
-current top RTL, which registers every crossing between the logic columns;
-the top has not been laid out again since. No whole sign-off run of the top,
+current top RTL, which registers every crossing between the logic columns. A
+second round on that RTL (`runs/top-second-place.rst`) spread the link
+registers, centred the reset and gate control, and built an own clock trunk,
+but reached only the clock tree at -1.43 ns, because its floorplan still fixes
+the counters in the west column while the RTL now has them in the east. No whole sign-off run of the top,
 flat timing across the hierarchy, scan flush of the top or top IR analysis has
 been made, and stepping B has not been started.
 
