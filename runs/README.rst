@@ -25,6 +25,7 @@ Forwarding rework, global route        partition  global route     -35.9     -0.
 Write-stage RTL, routed                partition  sign-off         +80.3     0         +10.2     0         0        33,997       partition-first-route.rst
 Stand-in partition views               top        placement        -669      -445      n/a       n/a       n/a      302,330      top-first-place.rst
 Real views, link registers fixed       top        detailed route   -530      -206      -41       6         162,952  326,301      top-first-place.rst
+Registered crossings, own trunk        top        clock tree       -1,427    -143      +6.5      n/a       n/a      326,301      top-second-place.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
