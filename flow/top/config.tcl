@@ -88,9 +88,14 @@ set core_margin    1.08
 set logic_growth   1.5
 set column_fill    0.60
 
-# Registers that belong to each column, by name; they set the columns' widths
-set west_modules   {u_ingress.* u_hash.* u_crossbar.* g_link* u_counters.*}
-set east_modules   {g_merge* u_lane_packer.* u_spill_lane.*}
+# Width of the open window at the spine's centre
+set spine_window   80.0
+
+# Registers that belong to each column, by name; they set the columns'
+# widths, and placement fences each column's registers and the gates that
+# load only them
+set west_modules   {u_ingress.* u_hash.* u_crossbar.* g_link*}
+set east_modules   {g_merge* u_lane_packer.* u_spill_lane.* u_counters.*}
 
 # Each partition's link registers are spread over a band of rows of this
 # height, so that its links rise to M6 at many heights. In the west column
@@ -102,12 +107,17 @@ set link_band      16.0
 # for the gates and buffers that join them
 set link_fill      0.6
 
-# Counter registers fixed by name in each column
+# Registers at both ends of the crossings between the columns, fixed by name
+# in each column. The counters stand wholly in the east column with the spill
+# lane that carries their responses, and take the west column's events from
+# the crossbar's event registers. Left free, those event registers and the
+# logic that loads them were drawn to the east.
 set column_anchors {
-  west   {u_counters.beat_inc* u_counters.right_inc* u_counters.left_inc* u_counters.command_inc*
-          u_counters.reserved_inc* u_counters.unknown_inc* u_counters.counter* u_counters.snapshot*
-          u_counters.index* u_counters.response_valid*}
-  east   {u_counters.emitted_inc* u_counters.spilled_inc*}
+  west   {u_crossbar.event_* u_crossbar.response_busy*}
+  east   {u_counters.beat_inc* u_counters.right_inc* u_counters.left_inc* u_counters.command_inc*
+          u_counters.reserved_inc* u_counters.unknown_inc* u_counters.emitted_inc* u_counters.spilled_inc*
+          u_counters.counter* u_counters.snapshot* u_counters.index* u_counters.response_valid*
+          u_counters.response_done* u_counters.read_request* u_counters.clear_request*}
 }
 
 # Partition origins snap to the M5 and site pitches, rows to the row height
@@ -124,14 +134,14 @@ set tap_distance   25.0
 # reset synchronizers, the root gate control and the capture controller's
 # registers stand with them. The reset block's later stages stay free, since
 # they reset registers in both columns.
-set root_clock_cells {u_clock_root.u_capture_gate.u_icg u_clock_root.u_root_mux.* u_counters_gate.u_icg}
+set root_clock_cells {u_clock_root.u_capture_gate.u_icg u_clock_root.u_root_mux.*}
 set centre_registers {u_reset.u_reset_sync.* u_gate_control.* u_clock_root.u_capture_control.*}
 
 # Each partition's root gate stands in the spine at its clock pin, and the
 # side region gates at the spine's end of their columns. The counter gate
-# stays at the centre, since its registers stand in both columns.
+# stands beside the east gate, since its registers all stand in the east.
 set partition_gate   u_partition_gate_%d.u_icg
-set region_gates     {west {u_west_gate.u_icg} east {u_east_gate.u_icg}}
+set region_gates     {west {u_west_gate.u_icg} east {u_east_gate.u_icg u_counters_gate.u_icg}}
 
 # ===========================================================================
 # Pins
@@ -141,6 +151,7 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
 set clock_pin_layer       M5
 set pin_corner_avoidance  5.0
+set port_window           100.0
 
 # Partition scan ports: the first scan pin's place in the partition, the
 # pitch of the ports, and the upper row's offset from the lower row's

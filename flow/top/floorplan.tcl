@@ -126,7 +126,6 @@ set row_west [expr {$west_width - $partition_halo}]
 set row_east [expr {$die_width - $east_width + $partition_halo}]
 set spine_low  [expr {$lower_y + $partition_height}]
 set spine_high $upper_y
-create_blockage -soft -region [list $row_west $spine_low $row_east $spine_high]
 create_blockage -soft -region [list $row_west $core_margin $row_east $lower_y]
 create_blockage -soft -region [list $row_west [expr {$upper_y + $partition_height}] $row_east [expr {$die_height - $core_margin}]]
 
@@ -138,6 +137,11 @@ create_blockage -soft -region [list $row_west [expr {$upper_y + $partition_heigh
 # row, which leads straight up to the centre of the spine, the root clock
 # gates and the reset synchronizers.
 set middle_x [expr {[[[$block findInst u_partition_6] getBBox] xMin] / double($dbu) - $gap_width / 2}]
+
+# The spine's centre stays open for the gates that load both columns or
+# neither, next to the reset and gate control registers
+create_blockage -soft -region [list $row_west $spine_low [expr {$middle_x - $spine_window / 2}] $spine_high]
+create_blockage -soft -region [list [expr {$middle_x + $spine_window / 2}] $spine_low $row_east $spine_high]
 place_pin -pin_name clk_core -layer $clock_pin_layer -location [list [expr {$middle_x - 1.2}] 0] -force_to_die_boundary
 place_pin -pin_name scan_clk -layer $clock_pin_layer -location [list [expr {$middle_x + 1.2}] 0] -force_to_die_boundary
 place_pin -pin_name rst_n    -layer $clock_pin_layer -location [list [expr {$middle_x + 0.0}] 0] -force_to_die_boundary
@@ -177,8 +181,11 @@ for {set index 0} {$index < 8} {incr index} {
 }
 set south_ports [lmap name $south_ports {expr {$name in $partition_scan_ports ? [continue] : $name}}]
 
-set_io_pin_constraint -pin_names $ingress_ports -region left:*
-set_io_pin_constraint -pin_names $egress_ports  -region right:*
+# Data ports stand at the spine's level, where each column's front end is
+set port_low  [expr {$die_height / 2 - $port_window / 2}]
+set port_high [expr {$die_height / 2 + $port_window / 2}]
+set_io_pin_constraint -pin_names $ingress_ports -region left:$port_low-$port_high
+set_io_pin_constraint -pin_names $egress_ports  -region right:$port_low-$port_high
 set_io_pin_constraint -pin_names $south_ports   -region bottom:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
@@ -309,10 +316,8 @@ set bank_up   [expr {$spine_y + $row_height + 4 * $band}]
 set bank_down [expr {$spine_y - 4 * $band}]
 utl::info FLW 22 [format "links: registers from y %.2f to %.2f um in both columns" $bank_down $bank_up]
 
-# The event counters are fixed by name as well. Those that the accept
-# decision loads, the stall and the snapshot among them, stand in the west;
-# the egress event registers, which take the ports' late ready, stand in the
-# east.
+# The event counters are fixed by name as well, above the link bands of the
+# column that config.tcl gives them.
 set column_next [dict create west $bank_up east $bank_up]
 set column_span [dict create west [list $west_low $west_high] east [list $east_low $east_high]]
 foreach {column patterns} $column_anchors {

@@ -20,12 +20,14 @@ set_net_routing -layers $link_layers [get_nets [link_nets]]
 # The first pass is by wire length alone, so scan_en has no buffers yet when
 # the chains are stitched by location. The timed pass then places afresh
 # with the scan wires; from the first pass's places it came out 250 ps worse.
+source flow/top/columns.tcl
 global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 set ::scan_exclude    {*capture_control* *capture_gate*}
 set ::scan_chain_file $build_dir/scan_chains.txt
 source flow/scan/stitch.tcl
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+remove_column_fences
 
 # ---------------------------------------------------------------------------
 # Repair and legalization
