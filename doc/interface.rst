@@ -120,9 +120,20 @@ stat_idle        out    1       Nothing queued, in flight, sweeping or owed
 ===============  =====  ======  ===================================================
 
 stat_idle is low while any request, result or insert is queued or in flight,
-while a sweep runs, and while request credits are still to be returned. A
-request of type 3 is never sent by the top, and a partition treats it as a
-command with no action.
+while a sweep runs, and while request credits are still to be returned. It
+follows the partition's state through its pin and output registers, so it
+falls at most three cycles after a request arrives and rises within 32 cycles
+of the last result and credit. A request of type 3 is never sent by the top,
+and a partition treats it as a command with no action, as it does a command
+with an unknown code. Both return their credit.
+
+Request credits come back in request order. The credits of a CLEAR and of the
+requests behind it return only after the sweep, at least 256 cycles after the
+CLEAR. A partition builds at half a row per cycle or more in each bank, since
+each right row takes one table access. In a response, only the counter value
+in res_hash[31:0] and the index and last bit of res_row_id are defined; the
+other bits are free. rst_n must be held low for at least 8 cycles, and the
+outputs are undefined while it is low.
 
 A request or result is sent only while the sender holds a credit, and the
 sender spends one credit per request or result. The top adds the partition

@@ -56,6 +56,19 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
 # ---------------------------------------------------------------------------
+# Partition bench
+# ---------------------------------------------------------------------------
+
+# The partition's own bench checks its ports where the top's bench cannot
+# reach them: stat_idle, credit timing around a CLEAR, and the build rate in
+# every bank.
+[[extra_bench]]
+top      = "izoard_partition_tb"
+files    = ["tests/partition/izoard_partition_tb_pkg.sv", "tests/partition/izoard_partition_tb.sv"]
+plusargs = ["+test=idle +seed=1", "+test=flood +seed=2", "+test=flood +seed=3", "+test=rate +seed=4",
+            "+test=random +seed=5", "+test=random +seed=6", "+test=reset +seed=7"]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
