@@ -2,8 +2,12 @@
 # izoard.toml  Sign-off configuration of the top level
 # ===========================================================================
 
-include = "signoff/izoard.limits.toml"
-design  = "design.json"
+include  = "signoff/izoard.limits.toml"
+design   = "design.json"
+
+# Eight hardened partitions and 63,000 cells: every tool's time-out is
+# tripled
+patience = 3
 
 [files]
 synth = "build/top/synth.v"
@@ -48,6 +52,7 @@ name = "izoard_partition"
 lef  = "build/partition/views/izoard_partition.lef"
 gds  = "build/partition/views/izoard_partition.gds"
 lib  = { slow = "build/partition/views/izoard_partition_ss.lib", typical = "build/partition/views/izoard_partition_tt.lib", fast = "build/partition/views/izoard_partition_ff.lib" }
+report = "build/partition/signoff/report.json"
 
 [[macro]]
 name  = "fakeram_256x128"
