@@ -29,30 +29,24 @@ set dbu   [$block getDbUnitsPerMicron]
 #   width  = 4 partition widths + 3 gaps + west column + east column
 #   width  = 2 x height
 # Each column must hold its side's cells after scan, repair and the clock
-# tree at the column density. A side's share of the unnamed gates follows
-# its share of the named registers. Width that the 2:1 outline adds beyond
+# tree at the column density. A side's share of the centre's gates follows
+# its share of the rest. Width that the 2:1 outline adds beyond
 # what the columns need is split between them; where the columns need more,
 # the die grows and the added height goes to the edge margins.
 set partition_master [[ord::get_db] findMaster izoard_partition]
 set partition_width  [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 
-proc instance_side {name} {
-  foreach side {west east} {
-    foreach pattern [set ::${side}_modules] {
-      if {[string match $pattern $name]} {
-        return $side
-      }
-    }
-  }
-  return free
-}
-
+# Each cell counts to the column of its logic cone
+source flow/top/cones.tcl
 set side_area [dict create west 0.0 east 0.0 free 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    set side [instance_side [$inst getName]]
+    set side [lindex [split [cell_fence $inst] _] 0]
+    if {$side ni {west east}} {
+      set side free
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     dict set side_area $side [expr {[dict get $side_area $side] + $area}]
   }
@@ -83,7 +77,7 @@ set west_width  [snap_near [expr {$needed(west) + $spare}] $partition_step]
 set east_width  [expr {$die_width - $row_span - $west_width}]
 set edge_margin [expr {($die_height - 2 * $partition_height - $spine_width) / 2}]
 
-utl::info FLW 20 [format "outline: partition %.3f x %.3f um, top cells %.0f um2 (west %.0f, east %.0f, unnamed %.0f)" \
+utl::info FLW 20 [format "outline: partition %.3f x %.3f um, top cells %.0f um2 (west %.0f, east %.0f, centre %.0f)" \
   $partition_width $partition_height $cell_area [dict get $side_area west] [dict get $side_area east] [dict get $side_area free]]
 utl::info FLW 21 [format "outline: die %.2f x %.2f um, west column %.2f um (%.2f needed), east column %.2f um (%.2f needed), edge margin %.2f um" \
   $die_width $die_height $west_width $needed(west) $east_width $needed(east) $edge_margin]

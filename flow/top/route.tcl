@@ -36,10 +36,14 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# The route after repair is kept even where it overflows, so that detailed
+# routing and sign-off show where; the overflow is reported below
 global_route \
   -guide_file $build_dir/5_route.guide \
   -congestion_iterations $route_iterations \
-  -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+  -congestion_report_file $build_dir/reports/5_route_congestion.rpt \
+  -allow_congestion
 
 # ---------------------------------------------------------------------------
 # Results

@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. top-third-place.rst  Top placement with column fences, to GDS
+.. ===========================================================================
+
+=====================================
+Run Record: Top Third Placement
+=====================================
+
+1 Result
+========
+
+With each column's logic fenced by the registers it loads, the top's placed
+setup slack at SS went from -1,335 ps to +64 ps, with no failing end. This
+meets the trial netlist's bar of 50 ps at placement at the top, as the
+partition did (+55.7 ps). The layout from flow commit b1243ac was taken on
+through clock tree, route and GDS (section 4).
+
+2 Cause
+=======
+
+Synthesis flattens the top, so only registers keep their module's name. The
+second round's worst paths ran from ``u_hash.hash_valid`` and from a request
+link's credit count to the crossbar queues' pointers, and crossed the die
+twice: the placer had put queue registers into the spine at x = 190 um and
+their gates into the east column at x = 776 um. Two pulls caused it. The
+crossbar's event registers, which only the east counters read, had gone east
+and drawn the logic that loads them after them. The reset register
+``u_reset.top_rst_n``, left free, stood at x = 719 to 787 um, and the gates
+that merge the reset into each register's next state followed it.
+
+Anchoring the event registers in the west brought the worst slack to
+-1,404 ps, still with each queue spread over the column's full height of
+400 um, since the column is only 24.6 um wide.
+
+3 Fix
+=====
+
+* The counters stand wholly in the east column, fixed above its link bands,
+  with the counter clock gate beside the east region gate. The crossbar's
+  event registers and its response busy flag are fixed in the west.
+* Each gate is given the fence of the registers it loads through other gates
+  (flow/top/columns.tcl). Each column has a front end at the spine's level
+  and one fence for each partition's queue and link, stacked above and below
+  it in the order of the link bands, sized by cell area. A gate that loads
+  several fences of one column goes to its front end, and gates that load
+  both columns or neither (reset, gate control, capture controller) to a
+  window 80 um wide at the spine's centre. The fences are inclusive regions
+  and hold only for global placement; they are removed before repair and
+  legalization.
+* The data ports stand within 100 um of the spine's level on the west and
+  east edges, next to the front ends.
+
+The fences that the run reported are below.
+
+::
+
+  [INFO FLW-0031] fences: west_0      2114 cells,   461.5 um2, x   1.1 to  23.5, y 360.6 to 402.8 um
+  [INFO FLW-0031] fences: west_3      2115 cells,   461.7 um2, x   1.1 to  23.5, y 233.3 to 275.6 um
+  [INFO FLW-0031] fences: west_front  3540 cells,   683.2 um2, x   1.1 to  23.5, y 170.6 to 233.3 um
+  [INFO FLW-0031] fences: east_front  8907 cells,  1188.3 um2, x 776.0 to 806.8, y 153.1 to 250.8 um
+  [INFO FLW-0031] fences: centre       258 cells,    24.0 um2, x 355.4 to 435.4, y 196.0 to 208.0 um
+
+4 Figures
+=========
+
+The figures below are from the flow's own timer, setup at SS and hold at FF.
+
+==============================  ==========  ==========  ==========
+Stage                           Second run  Events      This run
+                                            anchored
+==============================  ==========  ==========  ==========
+Placement WNS (ps)              -1,335      -1,404      +64
+Placement TNS (ns)              n/a         -1,181      0
+Failing ends at placement       n/a         n/a         0
+Clock tree WNS (ps)             -1,427      n/a         +16.6
+Clock tree hold (ps)            +6.5        n/a         +9.9
+==============================  ==========  ==========  ==========
+
+The balance step reported the column registers at 597 to 737 ps, and put the
+partition clock pins at 691 to 716 ps with their own insertion.
