@@ -39,9 +39,9 @@ top_env = \
   THREADS=$(TOP_THREADS)
 
 top_inputs_synth     := tools/synth.tcl $(TOP_SDCS) $(TOP_FILES)
-top_inputs_floorplan := $(TOP_DIR)/synth.v $(TOP_FLOW)/floorplan.tcl flow/scan/swap.tcl
+top_inputs_floorplan := $(TOP_DIR)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/cones.tcl flow/scan/swap.tcl
 top_inputs_power     := $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/power.tcl
-top_inputs_place     := $(TOP_DIR)/2_power.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/columns.tcl flow/scan/stitch.tcl
+top_inputs_place     := $(TOP_DIR)/2_power.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/columns.tcl $(TOP_FLOW)/cones.tcl flow/scan/stitch.tcl
 top_inputs_cts       := $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl
 top_inputs_route     := $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
 top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
