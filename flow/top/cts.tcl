@@ -32,7 +32,15 @@ set port_net [get_nets -of_objects [get_ports clk_core]]
 set capture_loads [get_pins -of_objects $port_net -filter "direction == input"]
 set spine_buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $capture_loads \
   -location [list $root_x [expr {$trunk_y + 0.54}]] -buffer_name clk_capture -net_name clk_capture]
+
+# The port's own driver is weak, so a trunk buffer at the port drives the
+# wire up the middle gap
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_buffer [insert_buffer -buffer_cell $trunk_buffer -net $port_net \
+  -location [list $port_x 1.08] -buffer_name clk_port -net_name clk_port]
 set port_nets [list [get_full_name $port_net] \
+  [get_full_name [get_nets -of_objects [get_pins [get_full_name $port_buffer]/Y]]] \
   [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine_buffer]/Y]]]]
 
 # The mux is a small AND-OR gate, so a trunk buffer beside it drives the
@@ -206,7 +214,7 @@ set centre_register [lindex [get_pins -of_objects [get_cells u_gate_control.*] -
 balance_branch centre [get_full_name $centre_buffer]/A $centre_register 0.0
 
 # Repair leaves the trunk and the delay cells as built
-set trunk_insts [get_cells [concat [get_full_name $spine_buffer] [get_full_name $root_buffer] \
+set trunk_insts [get_cells [concat [get_full_name $port_buffer] [get_full_name $spine_buffer] [get_full_name $root_buffer] \
   [lmap cell $trunk_cells {get_full_name $cell}] clk_delay_*]]
 set_dont_touch $trunk_insts
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk_insts]]
