@@ -46,9 +46,14 @@ proc read_constraints {{tree_built 0}} {
   }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
-  if {$tree_built} {
-    unset_dont_use $::hold_cells
-  }
+}
+
+# Hold repair alone may use the delay cells. Left free for the other
+# repairs, they had been picked to mend slew on the long links.
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $::hold_cells
 }
 
 # Worst slack at each corner, and the ends at each
@@ -102,23 +107,6 @@ set east_modules   {g_merge* u_lane_packer.* u_spill_lane.* u_counters.*}
 # the easternmost partition's band lies next to the spine, in the east
 # column the westernmost one's, which evens out the link lengths.
 set link_band      16.0
-
-# Share of a row's width that the fixed counter registers take, leaving room
-# for the gates and buffers that join them
-set link_fill      0.6
-
-# Registers at both ends of the crossings between the columns, fixed by name
-# in each column. The counters stand wholly in the east column with the spill
-# lane that carries their responses, and take the west column's events from
-# the crossbar's event registers. Left free, those event registers and the
-# logic that loads them were drawn to the east.
-set column_anchors {
-  west   {u_crossbar.event_* u_crossbar.response_busy*}
-  east   {u_counters.beat_inc* u_counters.right_inc* u_counters.left_inc* u_counters.command_inc*
-          u_counters.reserved_inc* u_counters.unknown_inc* u_counters.emitted_inc* u_counters.spilled_inc*
-          u_counters.counter* u_counters.snapshot* u_counters.index* u_counters.response_valid*
-          u_counters.response_done* u_counters.read_request* u_counters.clear_request*}
-}
 
 # Partition origins snap to the M5 and site pitches, rows to the row height
 set partition_step 0.432
@@ -235,8 +223,9 @@ proc hold_link_layers {} {
   utl::info FLW 40 "links: [llength [link_nets]] nets held to $::link_layers, [llength $free] column nets left free"
 }
 
-set place_density 0.60
-set cell_padding  1
+set place_density   0.60
+set cell_padding    1
+set max_wire_length 80
 
 # ===========================================================================
 # Clock tree

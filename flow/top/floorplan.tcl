@@ -239,26 +239,6 @@ proc clear_of_taps {x y width} {
   return $x
 }
 
-# Places registers in rows from y_start, upward or downward, with the given
-# share of each row's width taken by the registers
-proc place_bank {insts x_low x_high y_start direction fill} {
-  set y $y_start
-  set x $x_low
-  foreach inst $insts {
-    set width [expr {double([[$inst getMaster] getWidth]) / $::dbu}]
-    set step  [snap_up [expr {$width / $fill}] $::site_width]
-    set x [clear_of_taps $x $y $width]
-    if {$x + $width > $x_high} {
-      set y [expr {$y + $direction * $::row_height}]
-      set x [clear_of_taps $x_low $y $width]
-    }
-    set orientation [expr {round(($y - $::core_margin) / $::row_height) % 2 ? "MX" : "R0"}]
-    place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
-    set x [expr {$x + $step}]
-  }
-  return [expr {$y + $direction * $::row_height}]
-}
-
 set site_width  0.054
 set spine_y     [snap_near [expr {($spine_low + $spine_high) / 2}] $row_height]
 set west_low    [snap_up [expr {$core_margin + 0.5}] $site_width]
@@ -309,20 +289,6 @@ for {set index 0} {$index < 8} {incr index} {
 set bank_up   [expr {$spine_y + $row_height + 4 * $band}]
 set bank_down [expr {$spine_y - 4 * $band}]
 utl::info FLW 22 [format "links: registers from y %.2f to %.2f um in both columns" $bank_down $bank_up]
-
-# The event counters are fixed by name as well, above the link bands of the
-# column that config.tcl gives them.
-set column_next [dict create west $bank_up east $bank_up]
-set column_span [dict create west [list $west_low $west_high] east [list $east_low $east_high]]
-foreach {column patterns} $column_anchors {
-  set insts {}
-  foreach pattern $patterns {
-    lappend insts {*}[link_registers $pattern]
-  }
-  lassign [dict get $column_span $column] x_low x_high
-  dict set column_next $column [place_bank $insts $x_low $x_high [dict get $column_next $column] 1 $link_fill]
-  utl::info FLW 23 "counters: [llength $insts] registers fixed in the $column column"
-}
 
 # ---------------------------------------------------------------------------
 # Root clock cells

@@ -33,7 +33,7 @@ global_route \
 estimate_parasitics -global_routing
 report_corners 5_route_before_repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 
