@@ -34,8 +34,7 @@ remove_column_fences
 # ---------------------------------------------------------------------------
 
 # Long wires get repeaters every max_wire_length. The links run along the
-# spine, where their repeaters stand, and repair sized them for the
-# placement's wire values, too weak for the routed M6 and M7 wires
+# spine, where their repeaters stand.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup
