@@ -12,8 +12,9 @@ Run Record: Top Third Placement
 With each column's logic fenced by the registers it loads, the top's placed
 setup slack at SS went from -1,335 ps to +64 ps, with no failing end. This
 meets the trial netlist's bar of 50 ps at placement at the top, as the
-partition did (+55.7 ps). The layout from flow commit b1243ac was taken on
-through clock tree, route and GDS (section 4).
+partition did (+55.7 ps). The layout was then taken on through clock tree,
+global and detailed route to GDS (section 4), where setup misses by
+178.7 ps on the result links.
 
 2 Cause
 =======
@@ -60,21 +61,57 @@ The fences that the run reported are below.
   [INFO FLW-0031] fences: east_front  8907 cells,  1188.3 um2, x 776.0 to 806.8, y 153.1 to 250.8 um
   [INFO FLW-0031] fences: centre       258 cells,    24.0 um2, x 355.4 to 435.4, y 196.0 to 208.0 um
 
-4 Figures
+4 Route and detailed route
+==========================
+
+Two more changes came from global route. The counters, still fixed in rows
+above the east link bands, stood 60 to 90 um from their logic in the east
+front end, and their paths missed by 803 ps on the global routes; they now
+sit in the front end's fence like any other register. The hold delay cells
+had been freed for every repair once the tree was built, and repair had
+picked them to mend slew on the links; they now serve hold repair alone.
+Long wires also get repeaters every 80 um at placement.
+
+The last layout was built from commit f4dbaa0. Global route had no overflow.
+Detailed routing took 25 minutes (64 iterations at 4 threads): it left
+151,315 violations after its first pass, almost all shorts on M6 within
+y = 190 to 212 um, where the links run along the spine between their
+repeaters, and ended with none.
+
+5 Figures
 =========
 
-The figures below are from the flow's own timer, setup at SS and hold at FF.
+The figures below are from the flow's own timer, setup at SS and hold at FF,
+on extracted parasitics for the detailed route.
 
 ==============================  ==========  ==========  ==========
 Stage                           Second run  Events      This run
                                             anchored
 ==============================  ==========  ==========  ==========
-Placement WNS (ps)              -1,335      -1,404      +64
+Placement WNS (ps)              -1,335      -1,404      +64, later +86
 Placement TNS (ns)              n/a         -1,181      0
-Failing ends at placement       n/a         n/a         0
-Clock tree WNS (ps)             -1,427      n/a         +16.6
-Clock tree hold (ps)            +6.5        n/a         +9.9
+Clock tree WNS (ps)             -1,427      n/a         +3.6
+Clock tree hold (ps)            +6.5        n/a         +9.6
+Global route WNS (ps)           n/a         n/a         -107.2
+Global route hold (ps)          n/a         n/a         +1.2
+Detailed route WNS (ps)         n/a         n/a         -178.7
+Detailed route TNS (ns)         n/a         n/a         -8.8
+Detailed route hold (ps)        n/a         n/a         +0.7
+Router violations               n/a         n/a         0
 ==============================  ==========  ==========  ==========
 
-The balance step reported the column registers at 597 to 737 ps, and put the
-partition clock pins at 691 to 716 ps with their own insertion.
+The balance step put the column registers at 590 to 709 ps and the partition
+clock pins at 654 to 698 ps with the partitions' own insertion. The failing
+ends after detailed routing are the result links from the partitions into
+the east merge queues (g_merge[4] input_data at -178.7 ps): the partitions'
+outputs drive the first link segment weakly, and the spine's repeaters are
+small cells.
+
+6 Not done
+==========
+
+Removing the inferred clock gates of the top, which add about 90 ps to the
+column trees, was tried and dropped: synthesis then gave 72,704 cells,
+against the size bar of 54,000 (43,469 with the gates). Upsizing every link
+repeater to BUFx12f after each repair (13,701 cells) left every global route
+figure unchanged, so it was dropped too.

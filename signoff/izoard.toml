@@ -83,11 +83,11 @@ modes  = ["func", "capture"]
 reason = "asynchronous reset pin into the two-stage synchronizers of the reset block and the capture controller"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["scan_en"]
-to     = ["u_clock_root.u_capture_control.u_scan_enable_sync.stage_first*"]
-modes  = ["shift"]
-reason = "the capture controller on clk_core samples the tester's scan_en through its own two-stage synchronizer"
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_partition_*.scan_in"]
+modes  = ["func", "capture"]
+reason = "scan_en is 0 in these modes, so no scan flop of a partition takes its scan input; the top's scan_in ports have a false path here"
 
 # ---------------------------------------------------------------------------
 # Power
