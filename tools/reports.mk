@@ -88,15 +88,28 @@ $(POWER_DIR)/rtl_workload.log: $(POWER_RTL) $(POWER_BENCH) sim/fakeram_256x128.v
 	$(power_sim) $(POWER_RTL) $(wildcard sim/cells/*.v) sim/fakeram_256x128.v sim/fakeram_256x64.v $(POWER_BENCH) \
 	  --top izoard_tb --seed $(POWER_SEED) $(POWER_PLUSARGS) > $@ 2>&1 || { tail -20 $@; rm -f $@; exit 1; }
 
+# The layout's netlists hold fill and tap cells, which have no function and
+# no model; the simulation reads copies without them
+POWER_NETLISTS = $(POWER_DIR)/partition_netlist.v $(POWER_DIR)/top_netlist.v
+physical_cells = '^ *(FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$'
+
+$(POWER_DIR)/partition_netlist.v: $(REPORT_PARTITION_NETLIST)
+	mkdir -p $(POWER_DIR)
+	grep -v -E $(physical_cells) $< > $@
+
+$(POWER_DIR)/top_netlist.v: $(REPORT_TOP_NETLIST)
+	mkdir -p $(POWER_DIR)
+	grep -v -E $(physical_cells) $< > $@
+
 # $(POWER_DIR)/from_EDGE.saif: activity of the netlist run from that window edge
 $(foreach edge,$(POWER_EDGES),$(POWER_DIR)/from_$(edge).saif): $(POWER_DIR)/from_%.saif: \
-    $(POWER_DIR)/rtl_workload.log $(POWER_MODELS) $(REPORT_PARTITION_NETLIST) $(REPORT_TOP_NETLIST)
+    $(POWER_DIR)/rtl_workload.log $(POWER_MODELS) $(POWER_NETLISTS)
 	@start=$$(sed -n 's/^FIGURE $*_ns \([0-9.]*\)$$/\1/p' $(POWER_DIR)/rtl_workload.log); \
 	test -n "$$start" || { echo "power: no FIGURE $*_ns in the workload log"; exit 1; }; \
 	echo "$$start" > $(POWER_DIR)/from_$*.ns; \
 	ticks=$$(python3 -c "print(round($$start * 1000))"); \
 	echo "power: netlist run with activity from $$start ns"; \
-	$(power_sim) rtl/common/izoard_pkg.sv $(POWER_MODELS) $(REPORT_PARTITION_NETLIST) $(REPORT_TOP_NETLIST) $(POWER_BENCH) \
+	$(power_sim) rtl/common/izoard_pkg.sv $(POWER_MODELS) $(POWER_NETLISTS) $(POWER_BENCH) \
 	  --top izoard_tb --seed $(POWER_SEED) $(POWER_PLUSARGS) \
 	  --activity $@.part --activity-scope izoard_tb.dut --activity-from $$ticks > $(POWER_DIR)/from_$*.log 2>&1 \
 	  || { tail -20 $(POWER_DIR)/from_$*.log; exit 1; }; \

@@ -45,6 +45,7 @@ top_inputs_place     := $(TOP_DIR)/2_power.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)
 top_inputs_cts       := $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl
 top_inputs_route     := $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
 top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
+top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl
 top_inputs_gds       := $(TOP_DIR)/6_final.odb flow/partition/gds.py
 top_inputs_picture   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl
 
@@ -53,7 +54,7 @@ top_inputs_picture   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl
 # stamp
 top_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 
-TOP_LAYOUT_STAGES := floorplan power place cts route final
+TOP_LAYOUT_STAGES := floorplan power place cts route final eco
 
 $(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
 	@$(call content_stamp,$@,$(top_inputs_synth) $(PARTITION_LIB),\
@@ -122,6 +123,7 @@ top_db_place     := 3_place
 top_db_cts       := 4_cts
 top_db_route     := 5_route
 top_db_final     := 6_final
+top_db_eco       := 7_eco
 
 $(foreach stage,$(TOP_LAYOUT_STAGES),\
   $(eval $(TOP_DIR)/$(top_db_$(stage)).odb: $(TOP_STAMP)/$(stage).hash ; \
@@ -132,7 +134,7 @@ $(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/timing
 	mkdir -p $(TOP_DIR)/reports
 	$(top_env) TIMING_STAGE=3_place $(call top_pnr,$(TOP_FLOW)/timing.tcl,$(TOP_DIR)/3_place_timing.log)
 
-.PHONY: top-floorplan top-power top-place top-timing top-cts top-route top-final
+.PHONY: top-floorplan top-power top-place top-timing top-cts top-route top-final top-eco
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-power: $(TOP_DIR)/2_power.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -140,6 +142,10 @@ top-timing: $(TOP_DIR)/reports/3_place_timing.rpt
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
+
+# The timing ECO on the routed top. Its detailed route does not close yet
+# (runs/top-third-place.rst), so the GDS and sign-off take the final stage.
+top-eco: $(TOP_DIR)/7_eco.odb
 
 # ---------------------------------------------------------------------------
 # GDS: the final DEF merged with the cells' and the partition's layouts
