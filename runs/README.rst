@@ -26,11 +26,15 @@ Write-stage RTL, routed                partition  sign-off         +80.3     0  
 Stand-in partition views               top        placement        -669      -445      n/a       n/a       n/a      302,330      top-first-place.rst
 Real views, link registers fixed       top        detailed route   -530      -206      -41       6         162,952  326,301      top-first-place.rst
 Registered crossings, own trunk        top        clock tree       -1,427    -143      +6.5      n/a       n/a      326,301      top-second-place.rst
+Partition bench added                  partition  sign-off         +80.3     0         +10.2     0         0        33,997       partition-signoff.txt
+Column fences                          top        placement        +64       0         n/a       n/a       n/a      326,301      top-third-place.rst
+Fences by cone, routed                 top        detailed route   -178.7    -8.8      +0.7      0         0        326,301      top-third-place.rst
+Timing ECO on the routed top           top        ECO route        -4.5      -0.01     +8.2      n/a       54,504   326,301      top-third-place.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
 ===================
 
 partition-signoff.txt holds the verdict lines of the partition's whole
-sign-off run on the routed layout above. The top's sign-off runs are recorded
-in its run records.
+sign-off runs on the routed layout above, and top-signoff.txt those of the
+top's whole run on its routed layout of commit f4dbaa0.

@@ -107,7 +107,32 @@ the east merge queues (g_merge[4] input_data at -178.7 ps): the partitions'
 outputs drive the first link segment weakly, and the spine's repeaters are
 small cells.
 
-6 Not done
+6 Timing ECO
+============
+
+The ECO stage (flow/top/eco.tcl, make top-eco) repairs the routed top on its
+own extraction and routes again only the nets whose pins changed. Its detailed
+route did not close in either try, so the GDS and sign-off take the routed
+stage.
+
+=============================  ============  ============
+Figure                         Hold margin   Hold margin
+                               10 ps         0 ps
+=============================  ============  ============
+Setup WNS (ps)                 -10.0         -4.5
+Hold WNS (ps)                  +10.6         +8.2
+Setup buffers added            1,199         1,199
+Hold cells added               8,055         993
+Nets routed again              19,450        5,456
+Router violations at the end   54,631        54,504
+=============================  ============  ============
+
+The slacks above come from extraction of routes that still hold those
+violations. The router stopped each time after two passes, as it judged the
+rest out of reach. A further call with another seed gave up at 36,575 violations within
+a minute.
+
+7 Not done
 ==========
 
 Removing the inferred clock gates of the top, which add about 90 ps to the

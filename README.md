@@ -10,52 +10,57 @@ filter, 72 SRAM macros in all.
 
 ![Routed partition: eight table banks in R0/MY pairs across the middle band, pins on the south (spine) edge](runs/partition-final.png)
 
+![Routed top: eight partitions in two rows around the spine, logic columns at the west and east edges](runs/top-final.png)
+
 ## Targets and results
 
-The figures below come from the runs named in the last column. The partition's
-come from its whole sign-off run recorded in `runs/signoff.csv` (commit
-`649f4dc`, layout built from the RTL of commit `2aa5a58`); the top's from the
-runs recorded in `runs/top-first-place.rst`, on RTL older than the current top.
-Figures that rest on the typical-only SRAM views are estimates.
+The partition's figures come from its whole sign-off run (configuration of
+commit `c20602b`, layout built from the RTL of commit `2aa5a58`, excerpts in
+`runs/partition-signoff.txt`). The top's come from the layout built from
+commit `f4dbaa0` (`runs/top-third-place.rst`), from its whole sign-off run on
+that layout (`runs/top-signoff.txt`) and from the project's own checks on the
+same netlists. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +80.3 ps | -441 ps placed, -530 ps routed (open) | partition sign-off; top run record |
-| Hold slack at FF | >= 0 | +10.2 ps | -41 ps routed (open) | partition sign-off; top run record |
+| Setup slack at SS, 5% OCV | >= 0 | +80.3 ps | +74.7 ps placed; -178.7 ps routed, flow timer (open) | partition sign-off; top run record |
+| Hold slack at FF | >= 0 | +10.2 ps | +0.7 ps routed, flow timer | partition sign-off; top run record |
+| Setup and hold, flat across both levels | >= 0 | | -280.7 ps setup at SS, -153.1 ps hold at SS, -72.8 ps hold at FF, func mode (open) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 51.9 / 262 ps, partition alone | 211 / 1,147 ps (open) | partition sign-off clocks; top run record |
-| SLVT share of cells | <= 25% | 12.5% (routed) | 0% (synthesized) | own SLVT script |
-| Idle power / full load | <= 15% | 0.21% for the whole block, synthesized netlists at TT, estimate | | own idle-power script |
-| Static IR drop | 0.7% / 1.8% | 0.44% | not run | partition sign-off ir |
-| Cells, synthesized | 78,000 / 54,000 | 24,446 | 43,384 | partition sign-off size; top trial synthesis |
-| Utilization at floorplan | 52% | 52.0% | | floorplan check |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 162,952 router violations (open) | partition sign-off; top run record |
-| Scan chains | <= 990 flops | 10 chains of up to 971, flush passes | not run on the final top | scan flush simulation |
-| Mutants caught | 85% / 70% | 80% / 95% (pending) | 28 of 30 / 19 of 20 | sign-off mutants |
+| Clock skew / insertion | <= 100 / 600 ps | 51.9 / 262 ps, partition alone | 855.9 / 1,020 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
+| SLVT share of cells | <= 25% | 12.5% | 0% | own SLVT script, routed layouts |
+| Idle power / full load | <= 15% | 1.7% for the whole block (2.0 of 114.6 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
+| Static IR drop | 0.7% / 1.8% | 0.44% | see `runs/top-signoff.txt` | sign-off ir |
+| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,446 | 43,469 | sign-off size |
+| Utilization at floorplan / final | 52% | 52.0% / 55.2% | | own utilization script |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; see `runs/top-signoff.txt` | sign-off; top run record |
+| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971, flush passes on the routed netlists; capture check fails with a random load (open) | own scan simulation |
+| Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 | 28 of 30 / 19 of 20 | sign-off mutants |
 
 ## Status
 
-Neither level is signed off.
+The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
+(28 checks passed). Its GDS and its LEF and Liberty views at SS, TT and FF are
+built by `make partition-views`.
 
-The partition passes every check of the sign-off command but two in its whole
-run: mutants (24 of 30 caught, against 26; the six survivors change no port
-outcome in this revision, as `signoff/pending` explains) and the record, which
-that run itself wrote to `runs/signoff.csv`. Its GDS and its LEF and Liberty
-views at SS, TT and FF are built by `make partition-views`.
+The top is open. It reaches GDS with no router violation, but setup misses by
+178.7 ps on the result links from the western partitions into the east merge
+queues, the clock tree is 1,020 ps deep and 856 ps wide through both levels
+against 600 and 100, and flat timing across the hierarchy misses setup and
+hold. A timing ECO stage (`make top-eco`) takes setup to -4.5 ps, but its
+detailed route does not close, so the hand-off stays on the routed stage.
+The top's whole sign-off run and its verdict are in `runs/top-signoff.txt`.
+Stepping B has not been started.
 
-The top is open. It reaches GDS, but setup misses by about 0.5 ns, the clock
-tree misses its insertion and skew targets, and the router leaves violations
-at the west link bank (`runs/top-first-place.rst`). That run predates the
-current top RTL, which registers every crossing between the logic columns. A
-second round on that RTL (`runs/top-second-place.rst`) spread the link
-registers, centred the reset and gate control, and built an own clock trunk,
-but reached only the clock tree at -1.43 ns, because its floorplan still fixes
-the counters in the west column while the RTL now has them in the east. No whole sign-off run of the top,
-flat timing across the hierarchy, scan flush of the top or top IR analysis has
-been made, and stepping B has not been started.
+The RTL is ready to freeze for the partition. At the top, the remaining
+misses lie in the clock tree and the links' physical design; no report of this
+pass calls for an RTL change, and the RTL is ready to freeze once the top's
+timing closes without one.
 
-Every sign-off miss stands with its figure in `signoff/pending`. The bench has no failing run, so there is no `tb/pending`.
+Every sign-off miss stands with its figure in `signoff/pending`, and every
+miss of the project's own checks with its figure there too. The bench has no
+failing run, so there is no `tb/pending`.
 
 ## Building and testing
 
