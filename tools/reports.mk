@@ -67,9 +67,10 @@ POWER_BENCH     = tb/izoard_tb_pkg.sv tb/izoard_tb.sv
 POWER_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 POWER_LIBS      = $(foreach group,AO INVBUF OA SIMPLE SEQ,\
                     $(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
-POWER_MODELS    = $(POWER_DIR)/cells.v $(POWER_DIR)/ICGx1_ASAP7_75t_L.v sim/cells/ICGx4_ASAP7_75t_L.v \
+POWER_MODELS    = $(POWER_DIR)/cells.v $(POWER_DIR)/clock_gates.v sim/cells/ICGx4_ASAP7_75t_L.v \
                   sim/fakeram_256x128.v sim/fakeram_256x64.v
 POWER_EDGES     = busy_start busy_end idle_start
+POWER_NETLISTS  = $(POWER_DIR)/partition_netlist.v $(POWER_DIR)/top_netlist.v
 
 power_sim = poppy sim --threads $(REPORT_THREADS) -nospecify --timescale 1ns/1ps
 
@@ -79,9 +80,12 @@ $(POWER_DIR)/cells.v: $(POWER_LIBS)
 	mkdir -p $(POWER_DIR)
 	$(SYNTH) models $(addprefix --lib ,$(POWER_LIBS)) -o $@
 
-$(POWER_DIR)/ICGx1_ASAP7_75t_L.v: sim/cells/ICGx4_ASAP7_75t_L.v
+# Every other clock gate that the netlists use, sizes and thresholds that
+# repair and the tree chose included, behaves as the project's model
+$(POWER_DIR)/clock_gates.v: sim/cells/ICGx4_ASAP7_75t_L.v $(POWER_NETLISTS)
 	mkdir -p $(POWER_DIR)
-	sed 's/ICGx4_ASAP7_75t_L/ICGx1_ASAP7_75t_L/g' $< > $@
+	for cell in $$(grep -h -o '^ *ICG[A-Za-z0-9_]*' $(POWER_NETLISTS) | tr -d ' ' | sort -u | grep -v -x ICGx4_ASAP7_75t_L); do \
+	  sed "s/ICGx4_ASAP7_75t_L/$$cell/g" $<; done > $@
 
 $(POWER_DIR)/rtl_workload.log: $(POWER_RTL) $(POWER_BENCH) sim/fakeram_256x128.v sim/fakeram_256x64.v
 	mkdir -p $(POWER_DIR)
@@ -90,7 +94,6 @@ $(POWER_DIR)/rtl_workload.log: $(POWER_RTL) $(POWER_BENCH) sim/fakeram_256x128.v
 
 # The layout's netlists hold fill and tap cells, which have no function and
 # no model; the simulation reads copies without them
-POWER_NETLISTS = $(POWER_DIR)/partition_netlist.v $(POWER_DIR)/top_netlist.v
 physical_cells = '^ *(FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$'
 
 $(POWER_DIR)/partition_netlist.v: $(REPORT_PARTITION_NETLIST)
