@@ -127,7 +127,8 @@ as in the reference model's test file.
      - A capture clock controller on clk_core passes exactly two pulses
        after scan_en falls (section 6.1).
      - Scan shift simulation, which counts the capture pulses at every flop
-       class after a shift.
+       class after a shift, on the routed netlists of both levels. No pin
+       sees more than two pulses with zeros, ones or a random load.
    * - DR-9
      - Eight banks take 133.8 um of a partition 176 um wide. Their 1,768 pin
        wires through 42 um of gaps fill 86% of the vertical M3 and M5 tracks
@@ -223,8 +224,10 @@ with their fixes, in the same form as above.
      - The controller has its own reset synchronizer and its own two-stage
        synchronizer of scan_en, both kept off the scan chains with the
        controller's flops (section 6.1).
-     - Capture simulation with zeros in the scanned reset synchronizer flops
-       (planned).
+     - Capture simulation of the routed top and partition netlists with
+       zeros in every scan flop, the reset synchronizer's included: both
+       capture pulses reach every top clock gate and the ungated top flops.
+       The same check with a random load fails (pending list).
    * - DR-17
      - Between query fragments the partitions' root clock gates close, but
        the top's own 19,000 flops stay on the free-running clock. On the
