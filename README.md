@@ -31,10 +31,10 @@ same netlists. Figures that rest on the typical-only SRAM views are estimates.
 | Clock skew / insertion | <= 100 / 600 ps | 51.9 / 262 ps, partition alone | 855.9 / 1,020 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
 | SLVT share of cells | <= 25% | 12.5% | 0% | own SLVT script, routed layouts |
 | Idle power / full load | <= 15% | 1.7% for the whole block (2.0 of 114.6 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.44% | see `runs/top-signoff.txt` | sign-off ir |
+| Static IR drop | 0.7% / 1.8% | 0.44% | 6.88% VDD, 7.25% VSS (open) | sign-off ir |
 | Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,446 | 43,469 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.2% | | own utilization script |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; see `runs/top-signoff.txt` | sign-off; top run record |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 67,865 DRC markers on M4 in 665 of 3,321 windows; 1 LVS short (open) | sign-off; top run record |
 | Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971, flush passes on the routed netlists; capture check fails with a random load (open) | own scan simulation |
 | Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 | 28 of 30 / 19 of 20 | sign-off mutants |
 
@@ -50,7 +50,13 @@ queues, the clock tree is 1,020 ps deep and 856 ps wide through both levels
 against 600 and 100, and flat timing across the hierarchy misses setup and
 hold. A timing ECO stage (`make top-eco`) takes setup to -4.5 ps, but its
 detailed route does not close, so the hand-off stays on the routed stage.
-The top's whole sign-off run and its verdict are in `runs/top-signoff.txt`.
+The top's whole sign-off run (`runs/top-signoff.txt`) passes lock, size,
+structure, design, bench, coverage, equivalence, placement, RTL, gate
+simulation, mutants, grid, macros, parasitics, corners, power, exceptions,
+constraints and SDC, and fails crossings (since mended in the configuration
+and passing alone), LVS (one short), electrical (slew on the links), DRC (M4
+rules in the east column) and IR (6.9% against 1.8%). Its slack, clock and
+routing checks had not ended when these figures were taken.
 Stepping B has not been started.
 
 The RTL is ready to freeze for the partition. At the top, the remaining
