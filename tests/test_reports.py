@@ -183,3 +183,36 @@ def test_idle_power_fails_on_unlike_activity(tmp_path):
     status, output = idle_power(tmp_path, "power_good.txt", busy_end="from_busy_end_other.saif")
     assert status == 1, output
     assert "differ" in output
+
+
+# ---------------------------------------------------------------------------
+# GDS vias
+# ---------------------------------------------------------------------------
+
+def gds_vias(tmp_path, pad, design_file="vias.def"):
+    layout = tmp_path / "vias.gds"
+    subprocess.run(["klayout", "-b", "-r", str(CASES / "via_layout.py"), "-rd", f"out={layout}",
+                    "-rd", f"pad={pad}"], check=True, capture_output=True)
+    result = subprocess.run(["klayout", "-b", "-r", str(REPORTS / "gds_vias.py"), "-rd", "design=chip",
+                             "-rd", f"def={CASES / design_file}", "-rd", f"gds={layout}"],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_gds_vias_pass(tmp_path):
+    status, output = gds_vias(tmp_path, 12)
+    assert status == 0, output
+    assert "2 vias of chip" in output
+
+
+def test_gds_vias_fail_on_other_pad(tmp_path):
+    status, output = gds_vias(tmp_path, 48)
+    assert status == 1, output
+    assert "VIA45_1_2_58_58 on M4" in output
+
+
+@pytest.mark.parametrize("design_file", ["truncated.def", "missing.def"])
+def test_gds_vias_fail_on_bad_def(tmp_path, design_file):
+    status, output = gds_vias(tmp_path, 12, design_file)
+    assert status == 1, output
+    assert output.startswith("FAIL")

@@ -41,15 +41,23 @@ if top is None:
 
 # Each standard cell's LEF abstract is replaced by its drawn layout. The
 # macros without a layout keep the pins from their LEF.
-library = db.Layout()
+
+# Only the top cells of each file stand in for the DEF's cells. A partition's
+# layout also holds its own vias, whose names the top's DEF reuses for other
+# shapes (VIA45_1_2_58_58 lands on M4 with 104 x 24 nm at the top and with
+# 120 x 96 nm in the partition), and taking those shorted the grid.
+libraries, sources = [], {}
 for path in gds.split():
+    library = db.Layout()
     library.read(path)
+    libraries.append(library)
+    sources.update((cell.name, cell) for cell in library.top_cells())
 
 without_layout = []
 for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index():
         continue
-    source = library.cell(cell.name)
+    source = sources.get(cell.name)
     if source is None:
         without_layout.append(cell.name)
         continue
