@@ -39,7 +39,7 @@ partition_inputs_cts       := $(PARTITION_DIR)/place.odb $(PARTITION_FLOW)/cts.t
 partition_inputs_route     := $(PARTITION_DIR)/cts.odb $(PARTITION_FLOW)/route.tcl $(PARTITION_FLOW)/gap_tracks.tcl
 partition_inputs_detail    := $(PARTITION_DIR)/route.odb $(PARTITION_FLOW)/detail.tcl
 partition_inputs_eco       := $(PARTITION_DIR)/detail.odb $(PARTITION_FLOW)/eco.tcl
-partition_inputs_gds       := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+partition_inputs_gds       := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/gds.py flow/reports/gds_vias.py $(KLAYOUT_TECH) $(CELL_GDS)
 partition_inputs_abstract  := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/abstract.tcl
 partition_inputs_view      := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/timing_view.tcl $(PARTITION_SDC)
 partition_inputs_picture   := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/picture.tcl
@@ -137,6 +137,8 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_STAMP)/gds.hash
 	  -rd empty="$(MACRO_NAMES)" \
 	  -rd out=$@ > $(PARTITION_DIR)/gds.log 2>&1 || { tail -20 $(PARTITION_DIR)/gds.log; exit 1; }
 	test -s $@
+	klayout -b -r flow/reports/gds_vias.py -rd design=izoard_partition -rd def=$(PARTITION_DIR)/final.def -rd gds=$@ \
+	  > $(PARTITION_DIR)/gds_vias.log 2>&1 || { cat $(PARTITION_DIR)/gds_vias.log; rm -f $@; exit 1; }
 
 .PHONY: partition-gds
 partition-gds: $(PARTITION_DIR)/final.gds

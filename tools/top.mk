@@ -46,7 +46,7 @@ top_inputs_cts       := $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl
 top_inputs_route     := $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
 top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
 top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl
-top_inputs_gds       := $(TOP_DIR)/6_final.odb flow/partition/gds.py
+top_inputs_gds       := $(TOP_DIR)/6_final.odb flow/partition/gds.py flow/reports/gds_vias.py
 top_inputs_picture   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl
 
 # The partition's views are hashed with every stage but are not made from
@@ -163,6 +163,8 @@ $(TOP_DIR)/final.gds: $(TOP_STAMP)/gds.hash
 	  -rd empty="$(MACRO_NAMES)" \
 	  -rd out=$@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	test -s $@
+	klayout -b -r flow/reports/gds_vias.py -rd design=izoard -rd def=$(TOP_DIR)/final.def -rd gds=$@ \
+	  > $(TOP_DIR)/gds_vias.log 2>&1 || { cat $(TOP_DIR)/gds_vias.log; rm -f $@; exit 1; }
 
 .PHONY: top-gds
 top-gds: $(TOP_DIR)/final.gds
