@@ -9,10 +9,14 @@ design   = "design.json"
 # tripled
 patience = 3
 
+# Layout folder; a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/top"
+
 [files]
-synth = "build/top/synth.v"
-def   = "build/top/final.def"
-gds   = "build/top/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
