@@ -167,6 +167,9 @@ set bump_pad    16.0
 # Placement and repair
 # ===========================================================================
 
+# The router's own layer range for single nets, from the tool's hooks
+source $::env(NET_LAYER_HOOKS)
+
 # Signal and clock layers, applied once a design is loaded
 proc apply_routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -196,7 +199,7 @@ proc link_nets {} {
 # inside a column are set free again, and their registers' pins reach the
 # top layers only where the wire leaves the column.
 proc hold_link_layers {} {
-  set_net_routing -layers $::link_layers [get_nets [link_nets]]
+  hold_net_layers $::link_layers [get_nets [link_nets]]
   set edges {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -219,13 +222,29 @@ proc hold_link_layers {} {
       lappend free [$net getName]
     }
   }
-  set_net_routing -reset [get_nets $free]
+  free_net_layers [get_nets $free]
   utl::info FLW 40 "links: [llength [link_nets]] nets held to $::link_layers, [llength $free] column nets left free"
 }
 
 set place_density   0.60
 set cell_padding    1
 set max_wire_length 80
+
+# Limits of slew and load are repaired with a margin, since the repairs
+# behind the tree and on the routes add long wires that only the final
+# extraction prices
+set slew_margin     20
+set cap_margin      20
+
+# Test inputs: the synchronizer's own scan_en branch, and the delay cells
+# ahead of a chain's first top register, which must hold 110 ps at SS
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_in_delays     2
+
+# Each partition output that crosses the die gets a strong driver at its
+# pin: the partition's own output cells gave 330 ps edges into the wire
+set output_pin_pattern {res_* req_credit}
+set output_buffer      BUFx6f_ASAP7_75t_L
 
 # ===========================================================================
 # Clock tree
@@ -251,6 +270,7 @@ set trunk_layers      M6-M7
 # at the slow corner (155 to 234 ps in its view), and the centre registers
 set partition_insertion 195.0
 set delay_cell          HB4xp67_ASAP7_75t_L
+set edge_buffer         BUFx4f_ASAP7_75t_L
 set delay_tolerance     15.0
 
 # ===========================================================================

@@ -87,12 +87,14 @@ foreach iterm [$root_net getITerms] {
 # gates, and those near the centre on one beside the mux. Both nets get a
 # tree below.
 set leaf_nets {}
+set flop_buffers [dict create]
 foreach side {west east} {
   set pins [dict get $column_flops $side]
   if {[llength $pins] > 0} {
     set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $pins] \
       -location [list [expr {$side eq "west" ? $west_edge : $east_edge}] $trunk_y] \
       -buffer_name clk_${side}_flops -net_name clk_${side}_flops]
+    dict set flop_buffers $side [get_full_name $buffer]
     dict lappend taps $side [list [expr {$side eq "west" ? $west_edge : $east_edge}] "[get_full_name $buffer]/A"]
     lappend leaf_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
   }
@@ -136,7 +138,7 @@ foreach side {west east} {
 foreach cell $trunk_cells {
   lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
 }
-set_net_routing -layers $trunk_layers [get_nets [lsort -unique [concat $trunk_nets $port_nets]]]
+hold_net_layers $trunk_layers [get_nets [lsort -unique [concat $trunk_nets $port_nets]]]
 
 utl::info FLW 50 "clock: trunk of [llength $trunk_cells] buffers on $trunk_layers, [llength $leaf_nets] register nets off it"
 
@@ -204,18 +206,66 @@ proc balance_branch {name root_pin measure_pin offset} {
     estimate_parasitics -placement
     incr added
   }
+
+  # The delay cells are weak, so a buffer at the root pin keeps the edge
+  # sharp on the wire that follows them
+  if {$added > 0} {
+    set inst [[$::block findITerm $root_pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::edge_buffer -load_pins [get_pins $root_pin] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name clk_delay_$name -net_name clk_delay_$name
+    estimate_parasitics -placement
+  }
   utl::info FLW 52 [format "clock: %s %d delay cells, %.0f ps" $name $added [expr {[rise_arrival $measure_pin] + $offset}]]
 }
 
 for {set index 0} {$index < 8} {incr index} {
   balance_branch partition_$index [format $partition_gate $index]/CLK [get_pins u_partition_$index/clk_core] $partition_insertion
 }
+# The ungated column registers, counters among them, came 200 ps ahead of
+# the gated ones behind the region and register gates, which broke the port
+# registers' skew
+dict for {side buffer} $flop_buffers {
+  set sample [lsort [dict get $column_flops $side]]
+  balance_branch ${side}_flops $buffer/A [get_pins [lindex $sample [expr {[llength $sample] / 2}]]] 0.0
+}
 set centre_register [lindex [get_pins -of_objects [get_cells u_gate_control.*] -filter "is_clock == true"] 0]
 balance_branch centre [get_full_name $centre_buffer]/A $centre_register 0.0
 
+# ---------------------------------------------------------------------------
+# Useful skew on the long partition outputs
+# ---------------------------------------------------------------------------
+
+# A partition's results and request credits cross up to 600 um of the die
+# after the partition's own clock-to-output of 440 ps, and missed setup by
+# up to 205 ps on the routed layouts. The registers that take them in the
+# columns get the clock one delay cell later: the east result input
+# registers of every partition, the west credit registers of the eastern
+# ones. What follows these registers stays beside them, and the wire covers
+# the added hold.
+set skew_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  regexp {u_partition_([0-9]+)} [$inst getName] -> index
+  set patterns [list "g_merge\\\[$index\\\].u_merge_queue.input_data*"]
+  if {[centre_x $inst] > $root_x} {
+    lappend patterns "g_link\\\[$index\\\].u_request_link.credit_in*"
+  }
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [get_cells $patterns] -filter "is_clock == true"] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name clk_skew_$index -net_name clk_skew_$index
+    incr skew_cells
+  }
+}
+utl::info FLW 53 "clock: $skew_cells delay cells ahead of the far registers of partition outputs"
+
 # Repair leaves the trunk and the delay cells as built
 set trunk_insts [get_cells [concat [get_full_name $port_buffer] [get_full_name $spine_buffer] [get_full_name $root_buffer] \
-  [lmap cell $trunk_cells {get_full_name $cell}] clk_delay_*]]
+  [lmap cell $trunk_cells {get_full_name $cell}] clk_delay_* clk_skew_*]]
 set_dont_touch $trunk_insts
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk_insts]]
 

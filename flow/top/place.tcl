@@ -11,7 +11,7 @@ apply_routing_layers
 set block [ord::get_db_block]
 
 # The long links are priced and later routed on M6 and M7
-set_net_routing -layers $link_layers [get_nets [link_nets]]
+hold_net_layers $link_layers [get_nets [link_nets]]
 
 # ---------------------------------------------------------------------------
 # Global placement and scan chains
@@ -30,13 +30,71 @@ global_placement -timing_driven -density $place_density -pad_left $cell_padding 
 remove_column_fences
 
 # ---------------------------------------------------------------------------
+# Test inputs
+# ---------------------------------------------------------------------------
+
+# The capture controller's scan_en synchronizer gets a branch of its own from
+# the port. On the shared tree it sat behind 40 repeaters and missed its
+# 4 ns shift bound by 5.6 ns.
+set dbu         [$block getDbUnitsPerMicron]
+set enable_box  [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set enable_x    [expr {([$enable_box xMin] + [$enable_box xMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins {*u_scan_enable_sync.stage_first*/D}] \
+  -location [list $enable_x 1.08] -buffer_name scan_enable_sync -net_name scan_enable_sync
+
+# A chain that starts at a top register takes scan_in with no logic ahead
+# of it, while its clock comes late through the column tree, so every such
+# input gets delay cells at the register. The func constraints cut these
+# paths, so hold repair never sees them.
+set scan_delays 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} continue
+    set pin [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/SI"]
+    for {set step 0} {$step < $scan_in_delays} {incr step} {
+      set_dont_touch [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name scan_in_delay -net_name scan_in_delay]
+      incr scan_delays
+    }
+  }
+}
+utl::info FLW 41 "scan: $scan_delays delay cells ahead of the top's first chain registers"
+
+# ---------------------------------------------------------------------------
+# Partition outputs
+# ---------------------------------------------------------------------------
+
+# The driver stands at the pin, on the spine side of the partition edge
+set spine_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set matched 0
+    foreach pattern $output_pin_pattern {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} { set matched 1 }
+    }
+    if {!$matched} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set y [expr {$y < $spine_y ? $y + 1.0 : $y - 1.0}]
+    set_dont_touch [insert_buffer -buffer_cell $output_buffer -net [get_nets [string map {[ \\[ ] \\]} [[$iterm getNet] getName]]] \
+      -location [list $x $y] -buffer_name partition_output -net_name partition_output]
+    incr output_buffers
+  }
+}
+utl::info FLW 42 "partition outputs: $output_buffers drivers at the pins"
+
+# ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
 
 # Long wires get repeaters every max_wire_length. The links run along the
 # spine, where their repeaters stand.
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 detailed_placement
 improve_placement
