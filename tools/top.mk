@@ -36,7 +36,8 @@ top_env = \
   PARTITION_LEF=$(PARTITION_LEF) \
   PARTITION_LIB=$(PARTITION_LIB) \
   PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
-  THREADS=$(TOP_THREADS)
+  THREADS=$(TOP_THREADS) \
+  NET_LAYER_HOOKS=tools/hooks/net_layers.tcl
 
 top_inputs_synth     := tools/synth.tcl $(TOP_SDCS) $(TOP_FILES)
 top_inputs_floorplan := $(TOP_DIR)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/cones.tcl flow/scan/swap.tcl
@@ -61,8 +62,8 @@ $(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
 	  "$(SYNTH_LIBS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)")
 
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(TOP_STAMP)/$(stage).hash): \
-$(TOP_STAMP)/%.hash: $(TOP_FLOW)/config.tcl $(TOP_SDCS) FORCE
-	@$(call content_stamp,$@,$(top_inputs_$*) $(top_views) $(TOP_FLOW)/config.tcl $(TOP_SDCS),\
+$(TOP_STAMP)/%.hash: $(TOP_FLOW)/config.tcl $(TOP_SDCS) tools/hooks/net_layers.tcl FORCE
+	@$(call content_stamp,$@,$(top_inputs_$*) $(top_views) $(TOP_FLOW)/config.tcl $(TOP_SDCS) tools/hooks/net_layers.tcl,\
 	  $(top_env) $(PLATFORM_DIR))
 
 $(TOP_STAMP)/gds.hash: $(top_inputs_gds) FORCE
