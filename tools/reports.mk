@@ -30,8 +30,8 @@ report_inputs = --sta "$(REPORT_STA)" \
 # Reports on files
 # ---------------------------------------------------------------------------
 
-.PHONY: reports report-slvt report-utilization report-clock-tree report-flat-timing report-idle-power
-reports: report-slvt report-utilization report-clock-tree report-flat-timing report-idle-power
+.PHONY: reports report-slvt report-utilization report-clock-tree report-flat-timing report-idle-power report-ir-spread
+reports: report-slvt report-utilization report-clock-tree report-flat-timing report-idle-power report-ir-spread
 
 report-slvt:
 	python3 flow/reports/slvt_share.py $(REPORT_PARTITION_DEF)
@@ -125,3 +125,19 @@ report-idle-power: $(foreach edge,$(POWER_EDGES),$(POWER_DIR)/from_$(edge).saif)
 	  --sdc constraints/izoard_func.sdc --libs $(LIBS_TT) $(MACRO_LIBS) \
 	  --log $(POWER_DIR)/from_busy_start.log --work $(POWER_DIR) \
 	  $(foreach edge,$(POWER_EDGES),--saif $$(cat $(POWER_DIR)/from_$(edge).ns) $(POWER_DIR)/from_$(edge).saif)
+
+# ---------------------------------------------------------------------------
+# Static drop with each partition's current spread over its supply pins
+# ---------------------------------------------------------------------------
+
+# Reads the power and IR outputs of the top's sign-off run, and each
+# partition's power from the partition's own run, as sign-off counts it
+REPORT_TOP_DIR     ?= build/top
+REPORT_TOP_SIGNOFF ?= $(REPORT_TOP_DIR)/signoff
+PARTITION_POWER_MW  = $(shell python3 -c "import json; print(json.load(open('build/partition/signoff/report.json'))['figures']['power_mw'])")
+
+report-ir-spread:
+	python3 flow/reports/ir_spread.py --def $(REPORT_TOP_DEF) \
+	  --lef $(SC_LEF) $(PARTITION_LEF) --bumps $(REPORT_TOP_DIR)/bumps.txt \
+	  --power $(REPORT_TOP_SIGNOFF)/power/instances.tsv \
+	  --block-power izoard_partition $(PARTITION_POWER_MW) --signoff $(REPORT_TOP_SIGNOFF)/ir

@@ -197,6 +197,11 @@ top-picture: $(TOP_DIR)/reports/final.png
 # Sign-off
 # ---------------------------------------------------------------------------
 
+# Sign-off feed points from the power grid stage's bump list
+.PHONY: top-bump-sources
+top-bump-sources: $(TOP_DIR)/2_power.odb
+	python3 flow/top/bump_sources.py $(TOP_DIR)/bumps.txt signoff/izoard.toml
+
 .PHONY: top-validate top-early top-signoff-timing top-signoff
 top-validate:
 	$(SIGNOFF) validate signoff/izoard.toml
