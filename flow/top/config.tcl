@@ -239,6 +239,7 @@ set cap_margin      20
 # Test inputs: the synchronizer's own scan_en branch, and the delay cells
 # ahead of a chain's first top register, which must hold 110 ps at SS
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_step   60.0
 set scan_in_delays     2
 
 # Each partition output that crosses the die gets a strong driver at its

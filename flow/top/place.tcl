@@ -35,12 +35,33 @@ remove_column_fences
 
 # The capture controller's scan_en synchronizer gets a branch of its own from
 # the port. On the shared tree it sat behind 40 repeaters and missed its
-# 4 ns shift bound by 5.6 ns.
+# 4 ns shift bound by 5.6 ns. A single buffer at the port was taken out
+# again by repair, so the branch is a fixed chain, built from the
+# synchronizer back to the port.
 set dbu         [$block getDbUnitsPerMicron]
 set enable_box  [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set enable_x    [expr {([$enable_box xMin] + [$enable_box xMax]) / 2.0 / $dbu}]
-insert_buffer -buffer_cell $scan_enable_buffer -load_pins [get_pins {*u_scan_enable_sync.stage_first*/D}] \
-  -location [list $enable_x 1.08] -buffer_name scan_enable_sync -net_name scan_enable_sync
+set enable_y    [expr {([$enable_box yMin] + [$enable_box yMax]) / 2.0 / $dbu}]
+set sync_pin    [get_pins {*u_scan_enable_sync.stage_first*/D}]
+lassign [[$block findInst [get_full_name [get_cells -of_objects $sync_pin]]] getLocation] sync_x sync_y
+set sync_x      [expr {$sync_x / double($dbu)}]
+set sync_y      [expr {$sync_y / double($dbu)}]
+set length      [expr {abs($sync_x - $enable_x) + abs($sync_y - $enable_y)}]
+set stages      [expr {int(ceil($length / $scan_enable_step))}]
+set load        $sync_pin
+set chain       {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set share [expr {double($stage) / $stages}]
+  set buffer [insert_buffer -buffer_cell $scan_enable_buffer -load_pins $load \
+    -location [list [expr {$sync_x + ($enable_x - $sync_x) * $share}] [expr {$sync_y + ($enable_y - $sync_y) * $share}]] \
+    -buffer_name scan_enable_sync -net_name scan_enable_sync]
+  lappend chain $buffer
+  set load [get_pins [get_full_name $buffer]/A]
+}
+foreach buffer $chain {
+  set_dont_touch $buffer
+}
+utl::info FLW 43 [format "scan: %d buffers on the synchronizer's scan_en branch of %.0f um" $stages $length]
 
 # A chain that starts at a top register takes scan_in with no logic ahead
 # of it, while its clock comes late through the column tree, so every such
