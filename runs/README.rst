@@ -30,6 +30,9 @@ Partition bench added                  partition  sign-off         +80.3     0  
 Column fences                          top        placement        +64       0         n/a       n/a       n/a      326,301      top-third-place.rst
 Fences by cone, routed                 top        detailed route   -178.7    -8.8      +0.7      0         0        326,301      top-third-place.rst
 Timing ECO on the routed top           top        ECO route        -4.5      -0.01     +8.2      n/a       54,504   326,301      top-third-place.rst
+Useful skew, round A                   top        detailed route   -127.4    -11.7     +3.1      0         0        326,301      top-fourth-route.rst
+Skew and pin drivers, round B          top        detailed route   -43.2     -5.0      +7.2      0         0        326,301      top-fourth-route.rst
+Round B, whole sign-off                top        sign-off         -45.5     -5.4      +1.3      0         7,651    326,301      top-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
@@ -37,4 +40,4 @@ Timing ECO on the routed top           top        ECO route        -4.5      -0.
 
 partition-signoff.txt holds the verdict lines of the partition's whole
 sign-off runs on the routed layout above, and top-signoff.txt those of the
-top's whole run on its routed layout of commit f4dbaa0.
+top's whole runs on its routed layouts of commits f4dbaa0 and a7144f7.

@@ -17,25 +17,25 @@ filter, 72 SRAM macros in all.
 The partition's figures come from its whole sign-off run (configuration of
 commit `c20602b`, layout built from the RTL of commit `2aa5a58`, excerpts in
 `runs/partition-signoff.txt`). The top's come from the layout built from
-commit `f4dbaa0` (`runs/top-third-place.rst`), from its whole sign-off run on
+commit `a7144f7` (`runs/top-fourth-route.rst`), from its whole sign-off run on
 that layout (`runs/top-signoff.txt`) and from the project's own checks on the
-same netlists. Figures that rest on the typical-only SRAM views are estimates.
+same netlists, except where a row names the earlier layout of commit `f4dbaa0`. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +80.3 ps | +74.7 ps placed; -178.7 ps routed, flow timer (open) | partition sign-off; top run record |
-| Hold slack at FF | >= 0 | +10.2 ps | +0.7 ps routed, flow timer | partition sign-off; top run record |
-| Setup and hold, flat across both levels | >= 0 | | -280.7 ps setup at SS, -153.1 ps hold at SS, -72.8 ps hold at FF, func mode (open) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +80.3 ps | -45.5 ps routed, 349 ends in the east column (open) | partition sign-off; top sign-off slack |
+| Hold slack at FF | >= 0 | +10.2 ps | +1.3 ps | partition sign-off; top sign-off slack |
+| Setup and hold, flat across both levels | >= 0 | | -129.2 ps setup at SS, -49.2 ps hold at SS, -27.1 ps hold at FF, func mode (open) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 51.9 / 262 ps, partition alone | 855.9 / 1,020 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
+| Clock skew / insertion | <= 100 / 600 ps | 51.9 / 262 ps, partition alone | 781.9 / 939.9 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
 | SLVT share of cells | <= 25% | 12.5% | 0% | own SLVT script, routed layouts |
 | Idle power / full load | <= 15% | 1.7% for the whole block (2.0 of 114.6 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.44% | 6.88% VDD, 7.25% VSS (open) | sign-off ir |
+| Static IR drop | 0.7% / 1.8% | 0.44% | 6.88% VDD, 7.25% VSS by sign-off, which draws each partition's current at one node (open, tool); 1.91% VDD, 2.28% VSS with it spread over the pins, f4dbaa0 layout (open) | sign-off ir; own IR script |
 | Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,446 | 43,469 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.2% | | own utilization script |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 67,865 DRC markers on M4 in 665 of 3,321 windows; 1 LVS short (open) | sign-off; top run record |
-| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971, flush passes on the routed netlists; capture check fails with a random load (open) | own scan simulation |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,651 M4.W.3 markers over the SRAM stand-ins' pins inside the partitions (open); LVS clean | sign-off |
+| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971, flush passes on the routed netlists of f4dbaa0; capture check fails with a random load (open) | own scan simulation |
 | Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 | 28 of 30 / 19 of 20 | sign-off mutants |
 
 ## Status
@@ -44,20 +44,21 @@ The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
 (28 checks passed). Its GDS and its LEF and Liberty views at SS, TT and FF are
 built by `make partition-views`.
 
-The top is open. It reaches GDS with no router violation, but setup misses by
-178.7 ps on the result links from the western partitions into the east merge
-queues, the clock tree is 1,020 ps deep and 856 ps wide through both levels
-against 600 and 100, and flat timing across the hierarchy misses setup and
-hold. A timing ECO stage (`make top-eco`) takes setup to -4.5 ps, but its
-detailed route does not close, so the hand-off stays on the routed stage.
-The top's whole sign-off run (`runs/top-signoff.txt`) passes lock, size,
-structure, design, bench, coverage, equivalence, placement, RTL, gate
-simulation, mutants, grid, macros, parasitics, corners, power, exceptions,
-constraints and SDC, and fails crossings (since mended in the configuration
-and passing alone), LVS (one short), electrical (slew on the links), DRC (M4
-rules in the east column) and IR (6.9% against 1.8%). Its slack, clock and
-routing checks had not ended when these figures were taken.
-Stepping B has not been started.
+The top is open. Its layout of commit `a7144f7` reaches GDS with no router
+violation, and its whole sign-off run passes 24 checks, LVS and routing among
+them. Open are setup at SS (-45.5 ps inside the east column), shift mode on
+the capture controller's scan_en synchronizer (-5.56 ns; the flow's fixed
+branch for it is laid out but not yet signed off), port skew (194 ps against
+50) and clock slew behind the useful-skew cells, slew on 414 repeater pins,
+7,651 M4.W.3 markers over the SRAM stand-ins' pins inside the partitions, and
+IR drop. For IR the sign-off check draws each partition's current at one node;
+the project's own check with that current spread over the pins
+(`flow/reports/ir_spread.py`) still reads 1.91% on VDD and 2.28% on VSS against
+1.8%, at the west column's rails. The run has no row in `runs/signoff.csv`,
+since none has passed. Through both levels the clock tree is 940 ps deep and
+782 ps wide against 600 and 100. A timing ECO stage (`make top-eco`) exists,
+but its detailed route does not close, so the hand-off stays on the routed
+stage. Stepping B has not been started.
 
 The RTL is ready to freeze for the partition. At the top, the remaining
 misses lie in the clock tree and the links' physical design; no report of this
