@@ -61,3 +61,7 @@ min = 3.99
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"            # the 2:1 outline around two rows of four partitions
+max = 326400

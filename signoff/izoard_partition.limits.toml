@@ -25,3 +25,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeram_256x64 = 2.5 }
+
+[[goal]]
+figure = "die_area_um2"            # the outline at 52% utilization
+max = 34000
