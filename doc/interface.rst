@@ -176,3 +176,24 @@ Reset during a sweep                           The sweep restarts after reset
 A row's outcome depends only on the rows before it in ingress order that fall
 into the same partition, so a reference model that processes rows one at a time
 gives every emit, drop and spill exactly.
+
+Inside a partition, the insert queue, the distinct-set read and the right-set
+read of one table bank meet at that bank's arbiter, which grants one macro
+access per cycle. The outcomes are listed below for the base revision and for
+stepping B (specification, section 10). A flagged read is a right-set read that
+was requested and refused in the cycle before. None of these cases changes the
+outcome of a row, only the cycle of its macro access.
+
+=============================================  =====================================  ==================================================================
+Case                                           Base                                   Stepping B
+=============================================  =====================================  ==================================================================
+Insert queued, right-set read requested        Insert first                           Insert first, and the read is flagged
+Distinct and right-set reads requested         Distinct read first                    Distinct read first, and the right-set read is flagged
+Flagged read against a queued insert           Not flagged: insert first              Read first, insert in the next cycle. Occurs in probe only, where the insert writes the distinct table
+Flagged read against a distinct-set read       Not flagged: distinct read first       Read first. The distinct-set read is granted in a later cycle
+Flagged read against both                      Not flagged: insert first              Read first, insert in the next cycle
+Right-set read refused in two cycles in a row  Possible                               Never while the read is requested in both cycles. A read withdrawn by its scheduler for a cycle loses its flag and can be refused again
+Right-set read behind a flagged read           Fixed priority                         Starts with the flag clear, since the flag clears when the flagged read is granted
+Flag at a CLEAR or a change of side            No flag                                Always clear: the partition drains first, so no right-set read was requested in the cycle before. Every flag stays clear through the sweep
+Flag at a reset                                No flag                                Cleared with its bank. The flagged read is lost with every row in flight, and the first right-set read after reset has no flag
+=============================================  =====================================  ==================================================================

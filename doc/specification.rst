@@ -340,7 +340,7 @@ with the reads already granted counted in. INSERT_LIMIT is a parameter of the
 partition, 3 in this revision. Under this revision's fixed priority a queued
 insert always takes its bank first, so a read is granted only with its bank's
 insert queue empty and the limit does not bind. It binds once a read may win
-over a queued insert.
+over a queued insert, as in stepping B, which lowers it to 2 (section 10.3).
 
 4.4 Forwarding
 --------------
@@ -359,7 +359,8 @@ the same bucket contains the earlier one.
 
 With the fixed priority of this revision a read is granted only when its
 bank's insert queue is empty, so forwarding from an older queued entry does not
-occur. It serves a revision that lets a read win over a queued insert.
+occur. It serves a revision that lets a read win over a queued insert. In
+stepping B it still does not occur (section 10.4).
 
 4.5 Credits
 -----------
@@ -660,3 +661,139 @@ top-level testbench is self-checking and tests each partition where it stands.
 Its sustained workload builds and then probes uniformly hashed keys within the
 rated fragment size, about half of them present or repeated, and prints the
 probe rate and the latency.
+
+10 Stepping B
+=============
+
+Stepping B changes only the bank arbiter and the insert limit of the
+partition. Each bank's arbiter gains one flag, so that a right-set read that
+was refused in one cycle is granted in the next, and INSERT_LIMIT drops from 3
+to 2. The top, the hash, the table layout, the queues, the forwarding paths and
+the outcome of every row are those of the base revision. Where this section
+does not say otherwise, sections 1 to 9 apply to stepping B unchanged.
+
+10.1 Flag register
+------------------
+
+Each bank's arbiter holds one flag, so a partition has NB flags (8 at NB = 8).
+The register is listed below, with b the bank number.
+
+=========================================  ====  =====  ================================================
+Register                                   Bits  Reset  Value loaded at every rising edge
+=========================================  ====  =====  ================================================
+g_bank[b].u_bank.u_arbiter.right_lost      1     0      A right-set read was requested and not granted
+=========================================  ====  =====  ================================================
+
+The flag is loaded in every cycle, with no enable, so synthesis gives it no
+clock gate of its own. It resets synchronously with the rest of its bank and is
+a scanned flop like every other partition register. The flags join existing
+clock leaves and scan chains at the layout ECO. Base chains hold at most 990
+flops (section 6.4), so no chain exceeds 1,000 even if every flag joins the
+same chain.
+
+10.2 Arbitration
+----------------
+
+Each bank sees three requests per cycle, as in section 4.3:
+
+* the insert request, raised while the bank's insert queue holds an entry;
+* the distinct-set read request, raised while the distinct scheduler chooses
+  this bank;
+* the right-set read request, raised while the right scheduler chooses this
+  bank and its head row does not skip the read.
+
+A scheduler chooses only an eligible bank (section 4.3), so a request already
+carries its reservation. A skipped row takes the right slot without a request,
+so it never loads the flag with 1.
+
+The arbiter grants at most one of the requests in each cycle, seen as
+grant_insert, grant_distinct and grant_right of g_bank[b].u_bank. With the flag
+clear the base priority holds. With the flag set, a right-set read request is
+granted ahead of the other two. The grants are listed below.
+
+====  ============================================  ========
+Flag  Requests                                      Grant
+====  ============================================  ========
+0     Insert, with any others                       Insert
+0     Distinct and right, or distinct alone         Distinct
+0     Right alone                                   Right
+1     Right, with any others                        Right
+1     No right request                              As with the flag clear
+====  ============================================  ========
+
+At the end of every cycle the flag is loaded with 1 when the right-set read
+request was raised and the grant went elsewhere, and with 0 otherwise. A
+flagged read is therefore granted in the cycle after its refusal only if it is
+requested again in that cycle. Its request is withdrawn when the right
+scheduler chooses another bank, for example because the head lost its result
+room. The flag is then cleared and gives the read no priority later. The
+scheduler's pointer moves on only when the chosen read is granted, so a read
+that stays eligible is chosen again.
+
+The cycles of one bank in probe, with a right-set read R at the head of the
+right-read queue and two inserts I1 and I2 that reach the insert queue in
+consecutive cycles, are listed below.
+
+=====  ============  =======================  =====  ===============
+Cycle  Insert queue  Requests                 Grant  Flag afterwards
+=====  ============  =======================  =====  ===============
+t      I1            Insert, right            I1     1
+t+1    I2            Insert, right            R      0
+t+2    I2            Insert                   I2     0
+=====  ============  =======================  =====  ===============
+
+In the base revision I1 and I2 are granted at t and t+1 and R at t+2. A right
+read against two distinct-set reads D1 and D2 of the same bank is granted in
+the same way, between D1 and D2.
+
+10.3 Insert limit
+-----------------
+
+A read whose outcome can write an insert (a right-set read in build, a
+distinct-set read in probe) is eligible only when the insert reservation of
+its bank is below INSERT_LIMIT. The reservation counts the entries of the
+insert queue, the read of the bank in the compare stage that can insert, and
+the insert pushed from the write stage in this cycle. Stepping B sets
+INSERT_LIMIT to 2, the default of the partition parameter.
+
+In the base revision the limit never binds, because every read is granted with
+its bank's insert queue empty. In stepping B a flagged right-set read can be
+granted with an insert queued, so the limit binds. A read that can insert is
+then not eligible while two inserts of its bank are in flight, for instance
+while the insert of one read is pushed to the queue and the next read of the
+bank is in the compare stage.
+
+10.4 Resulting bounds
+---------------------
+
+The rule and the limit together give the bounds below in every bank. The
+reference model checks them over every reachable state of a bank's arbiter and
+insert reservation, with every choice of the schedulers and of the compare
+outcomes.
+
+==================================================  =============  =============
+Property                                            Base           Stepping B
+==================================================  =============  =============
+Right-set read refusals in a row, while requested   No bound       1
+Cycles an insert waits at the queue head            0              1 at most
+Insert queue entries, at most                       1              1
+Right-set read granted with an insert queued        Never          Probe only
+Distinct-set read granted with an insert queued     Never          Never
+==================================================  =============  =============
+
+A right-set read that is granted with an insert queued reads the right table
+while the insert writes the distinct table, so it needs no forwarding. In build
+the limit keeps the flag from ever meeting a queued insert. A right-set read is
+eligible in build only with at most one insert in flight, so when it is refused
+by an insert, that insert is the last in flight and the queue is empty in the
+next cycle. In build the flag therefore never changes a grant. Forwarding
+still takes the youngest insert only from the pipeline's own write-stage
+register or from the queue entry pushed in the issue cycle, as in the base
+revision. With INSERT_LIMIT left at 3, a flagged read would meet a queued
+right-table insert in build and two inserts could wait in probe.
+
+Row outcomes, counters and responses are the same in both revisions, since the
+outcome of a row depends only on the rows before it (section 2.2). Only the
+cycle of each macro access changes, and with it the order of emits and spills
+within a partition, which is free. The build rate of half a row per cycle in
+one bank, with every row inserting, holds in stepping B.

@@ -282,6 +282,97 @@ class BeatResult:
 
 
 # ---------------------------------------------------------------------------
+# Revisions and bank arbitration
+# ---------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Revision:
+    name: str
+    insert_limit: int
+    right_flag: bool
+
+
+REVISIONS = {
+    "A": Revision("A", insert_limit=3, right_flag=False),
+    "B": Revision("B", insert_limit=2, right_flag=True),
+}
+
+INSERT_DEPTH = 4
+
+
+def revision_of(name):
+    if name not in REVISIONS:
+        raise ValueError(f"revision must be A or B, not {name!r}")
+    return REVISIONS[name]
+
+
+class Grant(enum.Enum):
+    NONE = "none"
+    INSERT = "insert"
+    DISTINCT = "distinct"
+    RIGHT = "right"
+
+
+def arbitrate(revision, right_lost, insert_request, distinct_request, right_request):
+    # Returns the grant and the flag for the next cycle
+    if revision.right_flag and right_lost and right_request:
+        grant = Grant.RIGHT
+    elif insert_request:
+        grant = Grant.INSERT
+    elif distinct_request:
+        grant = Grant.DISTINCT
+    elif right_request:
+        grant = Grant.RIGHT
+    else:
+        grant = Grant.NONE
+    lost = revision.right_flag and right_request and grant != Grant.RIGHT
+    return grant, lost
+
+
+class BankArbiter:
+    def __init__(self, revision="A"):
+        self.revision = revision_of(revision)
+        self.reset()
+
+    def reset(self):
+        self.right_lost = False
+
+    def step(self, insert_request, distinct_request, right_request):
+        grant, self.right_lost = arbitrate(
+            self.revision, self.right_lost, insert_request, distinct_request, right_request
+        )
+        return grant
+
+
+def insert_room(revision, count, compare, push):
+    # Queued inserts, the read in the compare stage and the write-stage push
+    return count + int(compare) + int(push) < revision.insert_limit
+
+
+@dataclass(frozen=True)
+class BankCycle:
+    count: int = 0
+    compare: bool = False
+    push: bool = False
+    right_lost: bool = False
+
+
+# One cycle of a bank's arbiter and insert reservation. A wanted read is a
+# head that meets every condition of eligibility but the insert room.
+def bank_cycle(revision, state, side, right_wanted, distinct_wanted, compare_inserts):
+    room = insert_room(revision, state.count, state.compare, state.push)
+    right_request = right_wanted and (side == BEAT_LEFT or room)
+    distinct_request = distinct_wanted and side == BEAT_LEFT and room
+    grant, right_lost = arbitrate(revision, state.right_lost, state.count > 0, distinct_request, right_request)
+
+    count = state.count - int(grant == Grant.INSERT) + int(state.push)
+    if count > INSERT_DEPTH:
+        raise OverflowError("insert queue overflow")
+    inserting_read = Grant.DISTINCT if side == BEAT_LEFT else Grant.RIGHT
+    return grant, BankCycle(count, grant == inserting_read, state.compare and compare_inserts, right_lost)
+
+
+# ---------------------------------------------------------------------------
 # Partition
 # ---------------------------------------------------------------------------
 
@@ -382,8 +473,11 @@ class Partition:
 # ---------------------------------------------------------------------------
 
 class Filter:
-    def __init__(self, nb=8):
+    # Row outcomes do not depend on bank arbitration, so the revision reaches
+    # only bank_cycle and BankArbiter
+    def __init__(self, nb=8, revision="A"):
         self.layout = Layout(nb)
+        self.revision = revision_of(revision)
         self.reset()
 
     def reset(self):

@@ -2,6 +2,7 @@
 # test_izoard_model.py  Tests of the filter's reference model
 # ===========================================================================
 
+import itertools
 import math
 import pathlib
 import random
@@ -16,7 +17,10 @@ from izoard_model import (
     BEAT_RIGHT,
     CMD_CLEAR,
     CMD_READ_COUNTERS,
+    BankArbiter,
+    BankCycle,
     Filter,
+    Grant,
     Layout,
     Outcome,
     TABLE_DISTINCT,
@@ -552,6 +556,169 @@ def test_reset_loses_state():
     block.reset()
     assert not any(block.top_counters.values())
     assert feed(block, BEAT_LEFT, keys) == [Outcome.LEFT_EMITTED] * 8
+
+
+# ---------------------------------------------------------------------------
+# Revisions and bank arbitration
+# ---------------------------------------------------------------------------
+
+REQUESTS = list(itertools.product((False, True), repeat=3))
+
+
+def fixed_priority(insert, distinct, right):
+    if insert:
+        return Grant.INSERT
+    if distinct:
+        return Grant.DISTINCT
+    return Grant.RIGHT if right else Grant.NONE
+
+
+def explore(revision, side):
+    # Every transition from reset, over every scheduler choice and every
+    # compare outcome. A node is the bank state and whether the queue head
+    # was refused in the cycle before.
+    start = (BankCycle(), False)
+    seen = {start}
+    pending = [start]
+    transitions = []
+    while pending:
+        state, head_refused = pending.pop()
+        for right, distinct, inserts in REQUESTS:
+            grant, after = model.bank_cycle(revision, state, side, right, distinct, inserts)
+            right_request = right and (side == BEAT_LEFT or model.insert_room(revision, state.count, state.compare, state.push))
+            transitions.append((state, head_refused, right_request, grant, after))
+            node = (after, state.count > 0 and grant != Grant.INSERT)
+            if node not in seen:
+                seen.add(node)
+                pending.append(node)
+    return transitions
+
+
+def test_revision_parameter():
+    assert Filter().revision.name == "A"
+    assert Filter(8, "B").revision == model.REVISIONS["B"]
+    assert model.REVISIONS["A"].insert_limit == 3
+    assert model.REVISIONS["B"].insert_limit == 2
+    assert BankArbiter().revision.name == "A"
+    with pytest.raises(ValueError):
+        Filter(8, "C")
+
+
+@pytest.mark.parametrize("nb", [6, 8, 10])
+def test_outcomes_equal_in_both_revisions(nb):
+    rng = random.Random(40 + nb)
+    blocks = [Filter(nb, "A"), Filter(nb, "B")]
+    universe = partition_keys(rng, 300)
+    right = [rng.choice(universe) for _ in range(1500)]
+    left = [rng.choice(universe) for _ in range(3000)]
+
+    beats = [(BEAT_RIGHT, right[start:start + 4]) for start in range(0, len(right), 4)]
+    beats += [(BEAT_LEFT, left[start:start + 4]) for start in range(0, len(left), 4)]
+    for index, (side, keys) in enumerate(beats):
+        lanes = [(key, 4 * index + lane) for lane, key in enumerate(keys)]
+        first, second = (block.beat(side, lanes) for block in blocks)
+        assert first == second
+    first, second = (block.command(CMD_READ_COUNTERS) for block in blocks)
+    assert first == second
+    assert any(response.value for response in first.responses)
+
+
+def test_arbiter_fixed_priority_in_a():
+    arbiter = BankArbiter("A")
+    for insert, distinct, right in REQUESTS + REQUESTS[::-1]:
+        assert arbiter.step(insert, distinct, right) == fixed_priority(insert, distinct, right)
+        assert not arbiter.right_lost
+
+
+@pytest.mark.parametrize("lost_before", [False, True])
+def test_arbiter_flag_in_b(lost_before):
+    for insert, distinct, right in REQUESTS:
+        arbiter = BankArbiter("B")
+        if lost_before:
+            assert arbiter.step(False, True, True) == Grant.DISTINCT
+            assert arbiter.right_lost
+        grant = arbiter.step(insert, distinct, right)
+        if lost_before and right:
+            assert grant == Grant.RIGHT
+        else:
+            assert grant == fixed_priority(insert, distinct, right)
+        assert arbiter.right_lost == (right and grant != Grant.RIGHT)
+
+
+def contend(revision, inserts, distincts, withdrawn=()):
+    # One right read against queued inserts and distinct reads, each request
+    # held until granted
+    arbiter = BankArbiter(revision)
+    right = True
+    grants = []
+    while right or inserts or distincts:
+        grant = arbiter.step(inserts > 0, distincts > 0, right and len(grants) not in withdrawn)
+        inserts -= grant == Grant.INSERT
+        distincts -= grant == Grant.DISTINCT
+        right = right and grant != Grant.RIGHT
+        grants.append(grant.value)
+    return grants
+
+
+@pytest.mark.parametrize("inserts, distincts, withdrawn, stepping_a, stepping_b", [
+    (2, 0, (), "insert insert right", "insert right insert"),
+    (0, 2, (), "distinct distinct right", "distinct right distinct"),
+    (1, 1, (), "insert distinct right", "insert right distinct"),
+    (4, 0, (1,), "insert insert insert insert right", "insert insert insert right insert"),
+])
+def test_arbiter_sequences(inserts, distincts, withdrawn, stepping_a, stepping_b):
+    assert contend("A", inserts, distincts, withdrawn) == stepping_a.split()
+    assert contend("B", inserts, distincts, withdrawn) == stepping_b.split()
+
+
+def test_reset_clears_flag():
+    arbiter = BankArbiter("B")
+    assert arbiter.step(True, False, True) == Grant.INSERT
+    assert arbiter.right_lost
+    arbiter.reset()
+    assert arbiter.step(True, False, True) == Grant.INSERT
+    assert arbiter.step(True, False, True) == Grant.RIGHT
+
+
+@pytest.mark.parametrize("revision", ["A", "B"])
+@pytest.mark.parametrize("side", [BEAT_RIGHT, BEAT_LEFT])
+def test_insert_queue_holds_one_entry(revision, side):
+    transitions = explore(model.REVISIONS[revision], side)
+    assert max(after.count for *_, after in transitions) == 1
+
+
+@pytest.mark.parametrize("side", [BEAT_RIGHT, BEAT_LEFT])
+def test_waits_bounded_in_b(side):
+    for state, head_refused, right_request, grant, _ in explore(model.REVISIONS["B"], side):
+        # A right read refused in one cycle is granted in the next
+        if state.right_lost and right_request:
+            assert grant == Grant.RIGHT
+        # An insert at the queue head waits one cycle at most
+        if head_refused and state.count > 0:
+            assert grant == Grant.INSERT
+
+
+def test_inserts_never_wait_in_a():
+    for side in (BEAT_RIGHT, BEAT_LEFT):
+        for state, _, _, grant, _ in explore(model.REVISIONS["A"], side):
+            if state.count > 0:
+                assert grant == Grant.INSERT
+
+
+def test_right_read_over_queued_insert_in_probe_only():
+    def over_queued(revision, side):
+        return any(grant == Grant.RIGHT and state.count > 0
+                   for state, _, _, grant, _ in explore(revision, side))
+
+    stepping_b = model.REVISIONS["B"]
+    assert not over_queued(stepping_b, BEAT_RIGHT)
+    assert over_queued(stepping_b, BEAT_LEFT)
+
+    # With the base limit the flag would meet a queued right-table insert in
+    # build, and two inserts could wait in probe
+    base_limit = model.Revision("B", insert_limit=3, right_flag=True)
+    assert over_queued(base_limit, BEAT_RIGHT)
+    assert max(after.count for *_, after in explore(base_limit, BEAT_LEFT)) == 2
 
 
 # ---------------------------------------------------------------------------
