@@ -22,7 +22,7 @@ if {$sdc_mode eq "shift"} {
 } else {
   set clock_name   clk_core
   set clock_period 1000
-  set port_budget  500
+  set port_budget  550
 }
 
 create_clock -name $clock_name -period $clock_period [get_ports clk_core]
@@ -59,8 +59,9 @@ if {$sdc_mode in {func capture}} {
 # Port electrical environment
 # ===========================================================================
 
+# Outputs carry the top's first link segment up to its pin driver
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+set_load 25 [all_outputs]
 
 # ===========================================================================
 # Port budgets
@@ -74,6 +75,8 @@ if {$sdc_mode ni {func capture}} {
   lappend data_inputs {*}[get_ports scan_en]
 }
 
+# The top's longest link, a far partition's results to the east merge
+# queues, takes 550 ps of the cycle outside the partition in either direction
 # Requests, result credits, reset and scan inputs from top registers
 set_input_delay {*}$outside -max $port_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs

@@ -527,6 +527,33 @@ reset synchronizer and stretch, the root gate control, the capture clock
 controller and the counters' event input registers, 84 flops in all, stay on
 the free-running clock.
 
+The clock targets hold from the clk_core port to every register of both
+levels at SS, with the late OCV derate. Both levels are built to one aim, and
+the insertion delay is split as listed below.
+
+================================  ======  ==================================================
+Segment                           Budget  Built as
+================================  ======  ==================================================
+Port to the root buffer           190 ps  A buffer at the port, the wire up the lower row's
+                                          middle gap, the capture gate, the root mux and a
+                                          root buffer at the spine centre
+Root buffer to a partition pin    140 ps  The partition's root gate beside the root mux, a
+                                          branch of repeaters along the spine on wide M6 and
+                                          M7 wires, and a driver at the pin
+Partition pin to its registers    250 ps  The partition's own tree, for an edge of at most
+                                          30 ps at the pin
+Total                             580 ps
+================================  ======  ==================================================
+
+The eight branches are delay-matched to the latest. The top's registers hang on
+the same root through the region gates at the column ends, and each of their
+branches is delayed to the partition registers' mean arrival, which is the pin
+arrival plus the middle of the partition view's shortest and longest tree
+paths. The 100 ps of skew is then shared as the spread of a partition's own
+tree (64 ps in its view) and up to 18 ps on either side between branches. The
+partition's views are written for a 30 ps edge at clk_core, which the pin
+driver must deliver at SS.
+
 6.2 Modes
 ---------
 
@@ -641,14 +668,28 @@ Port budgets count from the mean clock arrival at the registers. The top's
 budgets are the specification's (ingress 450 ps, egress 400 ps). A partition's
 inputs are registered at the pin and its outputs come from registers. The top
 launches each request from a link register and captures each result in an input
-register, with the wire between them. The partition's budgets are listed below.
+register, with the wire between them. The partition's budgets follow from the
+longest links, a western partition's results into the east merge queues and
+the west request links into the eastern partitions. Each crosses about 600 um
+of M6 and M7 with repeaters every 80 um, at about 0.7 ps/um at SS. The part of
+the cycle outside the partition is derived below.
 
-==================  ==========  =========================================
-Ports               Delay       Outside the partition
-==================  ==========  =========================================
-Inputs              500 ps      Top register clock-to-output and the wire
-Outputs             500 ps      The wire and the top register's setup
-==================  ==========  =========================================
+=================================================  ======
+Part of a link outside the partition               ps
+=================================================  ======
+Top pin driver and the first segment               40
+Crossing of 600 um, repeaters included             420
+Receiving register setup, or launching register
+clock-to-output on a request link                  30
+Clock uncertainty                                  30
+Margin                                             30
+Total, the partition's input and output delay      550
+=================================================  ======
+
+A partition therefore keeps 450 ps from its mean clock arrival to an output
+pin, and 450 ps less its own setup from an input pin to the register. Every
+output is loaded with 25 fF, the first segment of the top's wire up to its pin
+driver, which measured 18 to 25 fF on the routed top of commit a7144f7.
 
 9 Verification
 ==============

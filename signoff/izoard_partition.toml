@@ -35,10 +35,10 @@ sdc  = ["constraints/izoard_partition.sdc"]
 [[timing.port]]
 name      = ["req_*", "res_*", "stat_idle"]
 modes     = ["func", "capture"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 10
+load_ff   = 25
 
 [[timing.port]]
 name      = ["*"]

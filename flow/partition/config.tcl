@@ -124,10 +124,20 @@ set slvt_share_limit  0.25
 # Clock tree and global route
 # ===========================================================================
 
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# Strong cells only, sink clusters of at most 30 within 40 um and up to
+# 100 um between tree cells keep the tree shallow: the smaller cells at the
+# builder's own spacing gave paths of seven to eight levels and 305 ps at SS
+set clock_buffers     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew    50
 set clock_wire_layer  M5
+set cluster_size      30
+set cluster_diameter  40
+set buffer_distance   100
+
+# Edge at the clock pin from the top's pin driver, at SS, for the timing
+# views
+set clock_pin_slew    30
 set route_adjustment  {M2 0.50 M3 0.30 M4 0.30 M5 0.30}
 # Capacity held back in the channels beside the banks, on M3 and M5
 set gap_adjustment    0.40

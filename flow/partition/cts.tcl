@@ -38,6 +38,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance \
   -max_skew $clock_max_skew
 
 # ===========================================================================

@@ -40,7 +40,8 @@ if top is None:
 # ---------------------------------------------------------------------------
 
 # Each standard cell's LEF abstract is replaced by its drawn layout. The
-# macros without a layout keep the pins from their LEF.
+# SRAM stand-ins have no layout and stay empty cells: their LEF declares a
+# foreign cell, so the DEF reader draws none of their pins.
 
 # Only the top cells of each file stand in for the DEF's cells. A partition's
 # layout also holds its own vias, whose names the top's DEF reuses for other

@@ -18,7 +18,8 @@ foreach lib [concat $::env(VIEW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 read_db $results_dir/final.odb
 
 # The model would count the ports' driving cell into every arc, so the
-# constraints are read without their set_driving_cell lines
+# constraints are read without their set_driving_cell lines. The clock pin
+# gets the edge of the top's pin driver instead.
 set view_sdc $::env(VIEW_DIR)/${design_name}_$corner.sdc
 set source [open $::env(SDC_FILE)]
 set target [open $view_sdc w]
@@ -27,6 +28,7 @@ foreach line [split [read $source] \n] {
     puts $target $line
   }
 }
+puts $target "set_input_transition $clock_pin_slew \[get_ports clk_core\]"
 close $source
 close $target
 
