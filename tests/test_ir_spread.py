@@ -52,9 +52,21 @@ def test_agrees_with_signoff(tmp_path):
     assert "PASS  ir_spread VDD" in output
 
 
+def test_within_limit():
+    status, output = run("--limit", "6.0")
+    assert status == 0, output
+    assert "PASS  ir_spread VDD: 5.97%" in output
+
+
 # ---------------------------------------------------------------------------
 # Inputs that must fail
 # ---------------------------------------------------------------------------
+
+def test_fails_over_limit():
+    status, output = run("--limit", "5.9")
+    assert status == 1, output
+    assert "FAIL  ir_spread VDD: 5.97%" in output
+
 
 def test_fails_against_another_signoff_drop(tmp_path):
     status, output = run("--signoff", signoff_log(tmp_path, 0.0482))

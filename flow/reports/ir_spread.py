@@ -592,7 +592,16 @@ def conjugate_gradient(matrix, rhs, tolerance, limit):
         solution += alpha * direction
         residual -= alpha * image
         if numpy.linalg.norm(residual) < tolerance * scale:
-            break
+            # The updated residual drifts from the true one in rounding, so
+            # the search restarts from the true residual until that one meets
+            # the tolerance too.
+            residual = rhs - matrix.times(solution)
+            if numpy.linalg.norm(residual) < tolerance * scale:
+                break
+            step = inverse * residual
+            direction = step.copy()
+            product = residual @ step
+            continue
         step = inverse * residual
         next_product = residual @ step
         direction = step + (next_product / product) * direction
@@ -709,14 +718,21 @@ def analyse(net, design, bumps, watts, masters, block_pins, block_power, args):
     print(f"FIGURE ir_spread_{label}_mv {1000 * results['spread']:.2f}")
     print(f"FIGURE ir_spread_{label}_pct {100 * results['spread'] / args.supply:.2f}")
     print(f"FIGURE ir_tied_{label}_mv {1000 * results['middles']:.2f}")
+    failed = False
+    if args.limit is not None:
+        percent = 100 * results["spread"] / args.supply
+        within = percent <= args.limit
+        print(f"{'PASS' if within else 'FAIL'}  ir_spread {net}: {percent:.2f}% with the block current "
+              f"spread over its pins, limit {args.limit:.2f}%")
+        failed = not within
     if args.signoff is None:
-        return False
+        return failed
     reference = signoff_drop(args.signoff, net)
     ratio = results["middles"] / reference
     passed = abs(ratio - 1.0) <= args.agreement / 100.0
     print(f"{'PASS' if passed else 'FAIL'}  ir_spread {net}: tied pin middles {1000 * results['middles']:.2f} mV "
           f"against sign-off's {1000 * reference:.2f} mV, ratio {ratio:.3f}, allowed {args.agreement:.0f}% off")
-    return not passed
+    return failed or not passed
 
 
 def main():
@@ -733,6 +749,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1e-10, help="relative residual of the solve")
     parser.add_argument("--iterations", type=int, default=100000, help="most CG iterations a solve may take")
     parser.add_argument("--signoff", help="folder of the sign-off IR logs, NET.log, to compare with")
+    parser.add_argument("--limit", type=float, help="largest drop in percent of the supply, spread case")
     parser.add_argument("--agreement", type=float, default=15.0,
                         help="largest difference from sign-off in percent at the pin middles")
     args = parser.parse_args()

@@ -159,6 +159,10 @@ set m7_strap    {width 0.544 spacing 0.160 pitch 21.6 offset 3.0}
 set m8_strap    {width 1.600 spacing 2.400 pitch 8.0  offset 2.0}
 set m9_strap    {width 1.600 spacing 2.400 pitch 8.0  offset 2.0}
 
+# Extra straps over the logic columns, halfway between the core grid's
+set column_m5_strap {width 0.120 spacing 0.072 pitch 5.4  offset 3.0}
+set column_m7_strap {width 0.544 spacing 0.160 pitch 21.6 offset 13.8}
+
 # Bumps on a 40 um lattice for each net, fed at the M9 straps under a pad
 set bump_pitch  40.0
 set bump_pad    16.0

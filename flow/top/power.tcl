@@ -33,6 +33,47 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap 
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
+# ---------------------------------------------------------------------------
+# Column straps
+# ---------------------------------------------------------------------------
+
+# The columns hold the top's logic, densest at the spine's level. With the
+# core grid alone their rails reached an M5 strap only every 5.4 um and their
+# M6 straps ran up to 11 um to an M7 strap, so both layers get straps
+# halfway between the core grid's over the columns. Both run vertically,
+# so the horizontal wires that leave the columns keep their M6 tracks.
+set core      [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set columns [list \
+  west $core_west [expr {[tcl::mathfunc::min {*}$edges] / double($dbu) - $partition_halo}] \
+  east [expr {[tcl::mathfunc::max {*}$edges] / double($dbu) + $partition_halo}] $core_east]
+
+# Strap pairs on the strap's own lattice that fit between two edges
+proc add_column_straps {layer strap west east} {
+  dict with strap {}
+  set first [expr {$offset + ceil(($west - $::core_west - $offset + $width / 2) / $pitch) * $pitch}]
+  set last  [expr {$east - $::core_west - 1.5 * $width - $spacing}]
+  set count [expr {int(floor(($last - $first) / $pitch)) + 1}]
+  add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $first -number_of_straps $count
+  return $count
+}
+
+foreach {side west east} $columns {
+  foreach {layer strap} [list M5 $column_m5_strap M7 $column_m7_strap] {
+    set count [add_column_straps $layer $strap $west $east]
+    utl::info FLW 32 [format "power: %d %s strap pairs over the %s column, %.2f to %.2f um" \
+      $count $layer $side $west $east]
+  }
+}
+
 # The kit's V6 and V8 arrays break cut spacing at the default pitch, so the
 # cuts between M6 and M7 and between M8 and M9 are spread.
 add_pdn_connect -grid top -layers {M1 M2}
