@@ -136,8 +136,12 @@ REPORT_TOP_DIR     ?= build/top
 REPORT_TOP_SIGNOFF ?= $(REPORT_TOP_DIR)/signoff
 PARTITION_POWER_MW  = $(shell python3 -c "import json; print(json.load(open('build/partition/signoff/report.json'))['figures']['power_mw'])")
 
+# The top's share of the drop, from its limits
+TOP_IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/izoard.limits.toml)
+
 report-ir-spread:
 	python3 flow/reports/ir_spread.py --def $(REPORT_TOP_DEF) \
 	  --lef $(SC_LEF) $(PARTITION_LEF) --bumps $(REPORT_TOP_DIR)/bumps.txt \
 	  --power $(REPORT_TOP_SIGNOFF)/power/instances.tsv \
-	  --block-power izoard_partition $(PARTITION_POWER_MW) --signoff $(REPORT_TOP_SIGNOFF)/ir
+	  --block-power izoard_partition $(PARTITION_POWER_MW) --signoff $(REPORT_TOP_SIGNOFF)/ir \
+	  --limit $(TOP_IR_LIMIT_PCT)
