@@ -149,9 +149,10 @@ set sram_clock_pin    clk
 
 # Margins of setup and hold repair, in ps. Routed clock wires add some
 # 40 ps of skew to the estimates, and hold inside the partition reads a few
-# ps better alone than in the flat top, so both keep some in hand.
+# ps better alone than in the flat top, so both keep some in hand. With
+# 10 ps of hold margin an input port missed hold by 1 ps at FF in sign-off.
 set setup_margin      20
-set hold_margin       10
+set hold_margin       15
 # The platform's bar on *xp* cells also takes the hold buffers, which do
 # the work of several small buffers each
 set hold_cells        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -58,6 +58,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap
   }
   repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
   # Cells that the repair left alone stay where they are routed
   foreach inst $fixed_cells {

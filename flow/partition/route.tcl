@@ -73,10 +73,13 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 route_changes
 
-# A second round takes what the new routes of the first one broke
+# A second round takes what the new routes of the first one broke. Its hold
+# cells had been left driving long SRAM write data wires, with 0.45 ns edges
+# at SS, so design rules are repaired once more behind them.
 report_corners route_first_repair
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 route_changes
 check_placement -verbose
 
