@@ -125,10 +125,12 @@ set tap_distance   25.0
 set root_clock_cells {u_clock_root.u_capture_gate.u_icg u_clock_root.u_root_mux.*}
 set centre_registers {u_reset.u_reset_sync.* u_gate_control.* u_clock_root.u_capture_control.*}
 
-# Each partition's root gate stands in the spine at its clock pin, and the
-# side region gates at the spine's end of their columns. The counter gate
-# stands beside the east gate, since its registers all stand in the east.
+# The partitions' root gates stand at the spine centre east of the centre
+# registers, and the side region gates at the spine's end of their columns.
+# The counter gate stands beside the east gate, since its registers all
+# stand in the east.
 set partition_gate   u_partition_gate_%d.u_icg
+set gate_offset      14.0
 set region_gates     {west {u_west_gate.u_icg} east {u_east_gate.u_icg u_counters_gate.u_icg}}
 
 # ===========================================================================
@@ -230,6 +232,40 @@ proc hold_link_layers {} {
   utl::info FLW 40 "links: [llength [link_nets]] nets held to $::link_layers, [llength $free] column nets left free"
 }
 
+# A trunk along the spine from origin_x outward on both sides, a buffer at
+# each tap and between taps at most step apart. Each buffer drives its tap
+# and the rest of the trunk. Taps are a dict of side to {x pin} pairs.
+proc spine_trunk {taps origin_x y cell step prefix} {
+  set cells {}
+  foreach side {west east} {
+    set direction [expr {$side eq "west" ? -1 : 1}]
+    set stops [dict create]
+    foreach tap [dict get $taps $side] {
+      lassign $tap x pin
+      dict lappend stops [format %.3f $x] $pin
+    }
+    set order [lsort -real -[expr {$side eq "west" ? "decreasing" : "increasing"}] [dict keys $stops]]
+    set remaining {}
+    foreach x $order {
+      lappend remaining {*}[dict get $stops $x]
+    }
+    set position $origin_x
+    set count 0
+    foreach x $order {
+      while {abs($x - $position) > $step} {
+        set position [expr {$position + $direction * $step}]
+        lappend cells [insert_buffer -buffer_cell $cell -load_pins [get_pins $remaining] \
+          -location [list $position $y] -buffer_name ${prefix}_${side}_[incr count] -net_name ${prefix}_${side}_$count]
+      }
+      set position $x
+      lappend cells [insert_buffer -buffer_cell $cell -load_pins [get_pins $remaining] \
+        -location [list $position $y] -buffer_name ${prefix}_${side}_[incr count] -net_name ${prefix}_${side}_$count]
+      set remaining [lmap pin $remaining {expr {$pin in [dict get $stops $x] ? [continue] : $pin}}]
+    }
+  }
+  return $cells
+}
+
 set place_density   0.60
 set cell_padding    1
 set max_wire_length 80
@@ -244,7 +280,17 @@ set cap_margin      20
 # ahead of a chain's first top register, which must hold 110 ps at SS
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_step   60.0
-set scan_in_delays     2
+set scan_in_delays     3
+
+# The rest of scan_en runs on a trunk like the clock's, from a buffer at
+# the port up the middle gap and along the spine, with taps at the
+# partitions' pins and at each column's end; repair fans out below the taps
+set enable_trunk_buffer BUFx16f_ASAP7_75t_L
+set enable_trunk_step   100.0
+set enable_trunk_row    4
+
+# The smallest buffers gave 0.56 ns edges on the long wires at SS
+lappend dont_use_cells BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
 
 # Each partition output that crosses the die gets a strong driver at its
 # pin: the partition's own output cells gave 330 ps edges into the wire
@@ -257,10 +303,17 @@ set output_buffer      BUFx6f_ASAP7_75t_L
 
 # The tree balances the partitions' clock pins against the top's registers
 # with the insertion delay that the partition views give.
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# Strong cells only, sink clusters of at most 30 within 40 um and up to
+# 100 um between tree cells, as in the partition, keep the column trees
+# shallow. Wide wires are kept to the trunk and the branches: the tree
+# builder's own rule on half its levels overflowed the spine centre.
+set clock_buffers     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew    60
 set clock_wire_layer  M5
+set cluster_size      30
+set cluster_diameter  40
+set buffer_distance   100
 
 # Own trunk from the root mux along the spine to the columns, with taps at
 # the partitions' root gates. Its buffers stand this far apart at most, in
@@ -269,14 +322,27 @@ set trunk_buffer      BUFx16f_ASAP7_75t_L
 set trunk_step        100.0
 set trunk_row         -4
 set trunk_layers      M6-M7
+# Trunk and branch wires at twice the width and spacing
+set trunk_ndr_layers  M6:M7
+set trunk_wire_scale  *2
 
-# Branches that end early get delay cells until they meet the registers in
-# the columns: the partition gates, counting the partition's own insertion
-# at the slow corner (155 to 234 ps in its view), and the centre registers
-set partition_insertion 195.0
+# Partition branches: a driver at each clock pin, this far into the spine,
+# and repeaters at most branch_step apart back to the partition's gate
+set pin_driver        BUFx24_ASAP7_75t_L
+set branch_inset      1.5
+set branch_step       100.0
+
+# Branches that end early get delay cells until they meet the latest one:
+# the partition gates, counting the partition's own insertion from its
+# view, the region gates, the column registers and the centre registers
 set delay_cell          HB4xp67_ASAP7_75t_L
 set edge_buffer         BUFx4f_ASAP7_75t_L
-set delay_tolerance     15.0
+set delay_tolerance     8.0
+
+# Delay cells by their delay at SS on a short wire, in ps, largest first,
+# and that of the edge buffer behind them
+set delay_cells {HB4xp67_ASAP7_75t_L 70 HB3xp67_ASAP7_75t_L 52 HB2xp67_ASAP7_75t_L 38 HB1xp67_ASAP7_75t_L 26 BUFx4f_ASAP7_75t_L 20}
+set edge_delay  22
 
 # ===========================================================================
 # Timing repair

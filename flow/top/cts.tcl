@@ -64,7 +64,8 @@ proc centre_x {inst} {
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
 }
 
-# Root loads by tap: gates at their own place, registers by column
+# Root loads by tap: region gates at their own place, registers by column.
+# The partition gates stand beside the root buffer and stay on its net.
 set taps [dict create west {} east {}]
 set centre_pins {}
 set column_flops [dict create west {} east {}]
@@ -74,7 +75,9 @@ foreach iterm [$root_net getITerms] {
   set x    [centre_x $inst]
   set pin  "[$inst getName]/[[$iterm getMTerm] getName]"
   set side [expr {$x < $root_x ? "west" : "east"}]
-  if {[string match *ICG* [[$inst getMaster] getName]]} {
+  if {[string match u_partition_gate_* [$inst getName]]} {
+    continue
+  } elseif {[string match *ICG* [[$inst getMaster] getName]]} {
     dict lappend taps $side [list [expr {$x < $west_edge ? $west_edge : ($x > $east_edge ? $east_edge : $x)}] $pin]
   } elseif {$x < $west_edge || $x > $east_edge} {
     dict lappend column_flops $side $pin
@@ -106,41 +109,55 @@ if {[llength $centre_pins] > 0} {
 }
 
 # Each side's trunk, from the mux outward: a buffer at every tap, and
-# between taps at most trunk_step apart. Each buffer drives its tap and the
-# rest of the trunk.
-set trunk_cells {}
-foreach side {west east} {
-  set direction [expr {$side eq "west" ? -1 : 1}]
-  set stops [dict create]
-  foreach tap [dict get $taps $side] {
-    lassign $tap x pin
-    dict lappend stops [format %.3f $x] $pin
-  }
-  set order [lsort -real -[expr {$side eq "west" ? "decreasing" : "increasing"}] [dict keys $stops]]
-  set remaining {}
-  foreach x $order {
-    lappend remaining {*}[dict get $stops $x]
-  }
-  set position $root_x
-  set count 0
-  foreach x $order {
-    while {abs($x - $position) > $trunk_step} {
-      set position [expr {$position + $direction * $trunk_step}]
-      lappend trunk_cells [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $remaining] \
-        -location [list $position $trunk_y] -buffer_name clk_trunk_${side}_[incr count] -net_name clk_trunk_${side}_$count]
-    }
-    set position $x
-    lappend trunk_cells [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $remaining] \
-      -location [list $position $trunk_y] -buffer_name clk_trunk_${side}_[incr count] -net_name clk_trunk_${side}_$count]
-    set remaining [lmap pin $remaining {expr {$pin in [dict get $stops $x] ? [continue] : $pin}}]
-  }
-}
+# between taps at most trunk_step apart
+set trunk_cells [spine_trunk $taps $root_x $trunk_y $trunk_buffer $trunk_step clk_trunk]
 foreach cell $trunk_cells {
   lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
 }
 hold_net_layers $trunk_layers [get_nets [lsort -unique [concat $trunk_nets $port_nets]]]
 
 utl::info FLW 50 "clock: trunk of [llength $trunk_cells] buffers on $trunk_layers, [llength $leaf_nets] register nets off it"
+
+# ---------------------------------------------------------------------------
+# Partition branches
+# ---------------------------------------------------------------------------
+
+# Each partition gate drives a branch of its own along the spine: a strong
+# driver at the partition's clock pin, which also drives the partition's
+# own wire to its first tree cell, and repeaters at most branch_step apart
+# back to the gate. The near partitions' branches are delayed to the far
+# ones' below.
+set branch_cells {}
+for {set index 0} {$index < 8} {incr index} {
+  set pin_box [[[$block findInst u_partition_$index] findITerm clk_core] getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set y       [expr {$index < 4 ? $pin_y - $branch_inset : $pin_y + $branch_inset}]
+  set gate_x  [centre_x [$block findInst [format $partition_gate $index]]]
+  set count   [expr {int(ceil(abs($pin_x - $gate_x) / $branch_step)) - 1}]
+
+  set driver [insert_buffer -buffer_cell $pin_driver -load_pins [get_pins u_partition_$index/clk_core] \
+    -location [list $pin_x $y] -buffer_name clk_pin_$index -net_name clk_pin_$index]
+  lappend branch_cells $driver
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$pin_x + ($gate_x - $pin_x) * $step / ($count + 1.0)}]
+    set head [get_pins [get_full_name [lindex $branch_cells end]]/A]
+    lappend branch_cells [insert_buffer -buffer_cell $trunk_buffer -load_pins $head \
+      -location [list $x $y] -buffer_name clk_branch_$index -net_name clk_branch_$index]
+  }
+}
+set branch_nets [lsort -unique [concat \
+  [lmap cell $branch_cells {get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]}] \
+  [lmap cell $branch_cells {get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/A]]}]]]
+hold_net_layers $trunk_layers [get_nets $branch_nets]
+utl::info FLW 54 "clock: [llength $branch_cells] buffers on the eight partition branches"
+
+# Trunk and branches get wide wires at twice the spacing, which halves
+# their resistance
+create_ndr -name clock_trunk -width [list $trunk_ndr_layers $trunk_wire_scale] -spacing [list $trunk_ndr_layers $trunk_wire_scale]
+foreach net [lsort -unique [concat $trunk_nets $port_nets $branch_nets]] {
+  assign_ndr -ndr clock_trunk -net $net
+}
 
 # Every gated clock below the trunk gets a tree, the partition gates'
 # single pins aside
@@ -162,6 +179,10 @@ clock_tree_synthesis \
   -clk_nets [get_nets $leaf_nets] \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance \
+  -apply_ndr none \
   -max_skew $clock_max_skew
 
 # ---------------------------------------------------------------------------
@@ -179,28 +200,130 @@ proc rise_arrival {pin} {
   return $arrival
 }
 
-# The aim is the median arrival over a sample of the column registers
+# Register clock pins behind a pin of the tree, through buffers and gates
+proc clock_sinks {pin_name} {
+  set iterm [$::block findITerm $pin_name]
+  set inst  [$iterm getInst]
+  set nets  {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+  set sinks {}
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell   [$load getInst]
+      set master [[$cell getMaster] getName]
+      if {[$cell isBlock]} continue
+      if {[regexp {^(BUF|HB|ICG)} $master]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$cell getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+# The register of median arrival among a sample of a branch's registers
+proc median_sink {root_pin} {
+  set sinks [clock_sinks $root_pin]
+  set step  [expr {max(1, [llength $sinks] / 25)}]
+  set timed {}
+  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+    set pin [lindex $sinks $index]
+    lappend timed [list [rise_arrival [get_pins $pin]] $pin]
+  }
+  set timed [lsort -real -index 0 $timed]
+  return [lindex $timed [expr {[llength $timed] / 2}] 1]
+}
+
+# The partition's registers lie between the view's shortest and longest
+# clock tree paths behind the pin, at the edge the pin gets; the middle of
+# the two at the slow corner stands for them
+proc view_insertion {slew} {
+  set channel [open $::env(PARTITION_LIB)]
+  set text [read $channel]
+  close $channel
+  set middle 0.0
+  foreach kind {min max} {
+    regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\[^v\]*values\\(\"(\[^\"\]+)\"" $text -> template values
+    regexp "lu_table_template\\($template\\)\[^(\]*index_1\\(\"(\[^\"\]+)\"" $text -> index
+    set index  [split $index ,]
+    set values [split $values ,]
+    set value  [lindex $values end]
+    for {set point 1} {$point < [llength $index]} {incr point} {
+      if {$slew <= [lindex $index $point]} {
+        set low   [lindex $index [expr {$point - 1}]]
+        set high  [lindex $index $point]
+        set below [lindex $values [expr {$point - 1}]]
+        set value [expr {$below + double($slew - $low) / ($high - $low) * ([lindex $values $point] - $below)}]
+        break
+      }
+    }
+    set middle [expr {$middle + $value / 2.0}]
+  }
+  return $middle
+}
+
+proc rise_slew {pin} {
+  return [expr {[get_property $pin slew_max_rise] * 1.0}]
+}
+
+# Branches and the register each is measured at, with the time that the
+# view adds behind a partition pin
 estimate_parasitics -placement
-set arrivals {}
-set index 0
-foreach pin [get_pins -of_objects [get_cells -filter "is_sequential == true" {u_crossbar.* g_link* g_merge* u_hash.* u_ingress.*}] -filter "direction == input && is_clock == true"] {
-  if {[incr index] % 40 == 0} {
-    lappend arrivals [rise_arrival $pin]
+set branches {}
+for {set index 0} {$index < 8} {incr index} {
+  set pin [get_pins u_partition_$index/clk_core]
+  set offset [view_insertion [rise_slew $pin]]
+  lappend branches [list partition_$index [format $partition_gate $index]/CLK $pin $offset]
+}
+foreach {column gates} $region_gates {
+  foreach gate $gates {
+    lappend branches [list [lindex [split $gate .] 0] $gate/CLK [get_pins [median_sink $gate/CLK]] 0.0]
   }
 }
-set arrivals [lsort -real $arrivals]
-set aim [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-utl::info FLW 51 [format "clock: column registers %.0f to %.0f ps, aim %.0f ps" [lindex $arrivals 0] [lindex $arrivals end] $aim]
+dict for {side buffer} $flop_buffers {
+  lappend branches [list ${side}_flops $buffer/A [get_pins [median_sink $buffer/A]] 0.0]
+}
+lappend branches [list centre [get_full_name $centre_buffer]/A [get_pins [median_sink [get_full_name $centre_buffer]/A]] 0.0]
 
-# Each branch is delayed one cell at a time at its root pin
+# The aim is the latest branch, so that every other one is delayed to it
+set aim 0.0
+foreach branch $branches {
+  lassign $branch name root_pin measure_pin offset
+  set arrival [expr {[rise_arrival $measure_pin] + $offset}]
+  utl::info FLW 51 [format "clock: %s at %.0f ps (%s)" $name $arrival [get_full_name $measure_pin]]
+  set aim [expr {max($aim, $arrival)}]
+}
+utl::info FLW 55 [format "clock: aim %.0f ps" $aim]
+
+# Each branch is delayed one cell at a time at its root pin, by the
+# largest delay cell that still fits the gap to the aim
 proc balance_branch {name root_pin measure_pin offset} {
   set added 0
   for {set step 0} {$step < 24} {incr step} {
-    set arrival [expr {[rise_arrival $measure_pin] + $offset}]
-    if {$arrival > $::aim - $::delay_tolerance} break
+    set gap [expr {$::aim - [rise_arrival $measure_pin] - $offset - ($added == 0 ? $::edge_delay : 0)}]
+    set cell ""
+    foreach {candidate delay} $::delay_cells {
+      if {$delay <= $gap + $::delay_tolerance} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} break
     set inst [[$::block findITerm $root_pin] getInst]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $root_pin] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $root_pin] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
       -buffer_name clk_delay_$name -net_name clk_delay_$name
     estimate_parasitics -placement
@@ -220,52 +343,13 @@ proc balance_branch {name root_pin measure_pin offset} {
   utl::info FLW 52 [format "clock: %s %d delay cells, %.0f ps" $name $added [expr {[rise_arrival $measure_pin] + $offset}]]
 }
 
-for {set index 0} {$index < 8} {incr index} {
-  balance_branch partition_$index [format $partition_gate $index]/CLK [get_pins u_partition_$index/clk_core] $partition_insertion
+foreach branch $branches {
+  balance_branch {*}$branch
 }
-# The ungated column registers, counters among them, came 200 ps ahead of
-# the gated ones behind the region and register gates, which broke the port
-# registers' skew
-dict for {side buffer} $flop_buffers {
-  set sample [lsort [dict get $column_flops $side]]
-  balance_branch ${side}_flops $buffer/A [get_pins [lindex $sample [expr {[llength $sample] / 2}]]] 0.0
-}
-set centre_register [lindex [get_pins -of_objects [get_cells u_gate_control.*] -filter "is_clock == true"] 0]
-balance_branch centre [get_full_name $centre_buffer]/A $centre_register 0.0
-
-# ---------------------------------------------------------------------------
-# Useful skew on the long partition outputs
-# ---------------------------------------------------------------------------
-
-# A partition's results and request credits cross up to 600 um of the die
-# after the partition's own clock-to-output of 440 ps, and missed setup by
-# up to 205 ps on the routed layouts. The registers that take them in the
-# columns get the clock one delay cell later: the east result input
-# registers of every partition, the west credit registers of the eastern
-# ones. What follows these registers stays beside them, and the wire covers
-# the added hold.
-set skew_cells 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  regexp {u_partition_([0-9]+)} [$inst getName] -> index
-  set patterns [list "g_merge\\\[$index\\\].u_merge_queue.input_data*"]
-  if {[centre_x $inst] > $root_x} {
-    lappend patterns "g_link\\\[$index\\\].u_request_link.credit_in*"
-  }
-  set leaves [dict create]
-  foreach pin [get_pins -of_objects [get_cells $patterns] -filter "is_clock == true"] {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  dict for {net pins} $leaves {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name clk_skew_$index -net_name clk_skew_$index
-    incr skew_cells
-  }
-}
-utl::info FLW 53 "clock: $skew_cells delay cells ahead of the far registers of partition outputs"
 
 # Repair leaves the trunk and the delay cells as built
 set trunk_insts [get_cells [concat [get_full_name $port_buffer] [get_full_name $spine_buffer] [get_full_name $root_buffer] \
-  [lmap cell $trunk_cells {get_full_name $cell}] clk_delay_* clk_skew_*]]
+  [lmap cell [concat $trunk_cells $branch_cells] {get_full_name $cell}] clk_delay_*]]
 set_dont_touch $trunk_insts
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $trunk_insts]]
 

@@ -332,18 +332,16 @@ for {set start 0; set row 1} {$start < [llength $centre]} {incr start 12; incr r
 }
 utl::info FLW 24 "centre: [llength $centre] registers fixed around the root mux"
 
-# Each partition's root gate stands in the spine's outer row on its side,
-# right at the partition's clock pin
-set gate_row_upper [expr {[snap_near [expr {$spine_high - $partition_halo}] $row_height] - 2 * $row_height}]
-set gate_row_lower [expr {[snap_near [expr {$spine_low + $partition_halo}] $row_height] + $row_height}]
-for {set index 0} {$index < 8} {incr index} {
-  set partition [$block findInst u_partition_$index]
-  set clock_pin [$partition findITerm clk_core]
-  set pin_x [expr {[[$clock_pin getBBox] xMin] / double($dbu)}]
-  set gate  [$block findInst [format $partition_gate $index]]
-  set width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
-  set y [expr {$index < 4 ? $gate_row_upper : $gate_row_lower}]
-  place_row [list $gate] [snap_near [expr {$pin_x - $width / 2}] $site_width] $y
+# The partition root gates stand beside the root mux, the upper row's in
+# the row above the mux and the lower row's in the row below, in the order
+# of their partitions. Each drives a branch of its own along the spine.
+set gate_x [snap_near [expr {$middle_x + $gate_offset}] $site_width]
+foreach {y first} [list [expr {$spine_y + $row_height}] 0 [expr {$spine_y - $row_height}] 4] {
+  set gates {}
+  for {set index $first} {$index < $first + 4} {incr index} {
+    lappend gates [$block findInst [format $partition_gate $index]]
+  }
+  place_row $gates $gate_x $y
 }
 
 # Region gates at the spine's end of their columns, on its inner edge

@@ -26,12 +26,14 @@ global_placement -density $place_density -pad_left $cell_padding -pad_right $cel
 set ::scan_exclude    {*capture_control* *capture_gate*}
 set ::scan_chain_file $build_dir/scan_chains.txt
 source flow/scan/stitch.tcl
-global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
-remove_column_fences
 
 # ---------------------------------------------------------------------------
 # Test inputs
 # ---------------------------------------------------------------------------
+
+# The synchronizer's branch and the scan_en trunk are built ahead of the
+# timed placement, whose repairs would otherwise buffer scan_en first, and
+# stay where they are built.
 
 # The capture controller's scan_en synchronizer gets a branch of its own from
 # the port. On the shared tree it sat behind 40 repeaters and missed its
@@ -62,6 +64,89 @@ foreach buffer $chain {
   set_dont_touch $buffer
 }
 utl::info FLW 43 [format "scan: %d buffers on the synchronizer's scan_en branch of %.0f um" $stages $length]
+
+# Every other scan_en load hangs on a trunk: a buffer at the port, one at
+# the spine centre, and the spine trunk from there with a tap at each
+# partition pin and a buffer at each column's end and at the centre, below
+# which repair fans out. The synchronizer's chain stays on the port's net.
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend edges [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  }
+}
+set west_edge   [tcl::mathfunc::min {*}$edges]
+set east_edge   [tcl::mathfunc::max {*}$edges]
+set middle_x    [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set trunk_y     [expr {[[$block getDieArea] yMax] / 2.0 / $dbu + $enable_trunk_row * $row_height}]
+set chain_head  "[get_full_name [lindex $chain end]]/A"
+
+set enable_taps [dict create west {} east {}]
+set groups      [dict create west {} east {} centre {}]
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {$name eq $chain_head} continue
+  set box  [$iterm getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend enable_taps [expr {$x < $middle_x ? "west" : "east"}] [list $x $name]
+  } elseif {$x < $west_edge} {
+    dict lappend groups west $name
+  } elseif {$x > $east_edge} {
+    dict lappend groups east $name
+  } else {
+    dict lappend groups centre $name
+  }
+}
+
+set enable_cells {}
+set trunk_loads  {}
+foreach {group x} [list west $west_edge east $east_edge centre $middle_x] {
+  if {[llength [dict get $groups $group]] == 0} continue
+  set buffer [insert_buffer -buffer_cell $enable_trunk_buffer -load_pins [get_pins [dict get $groups $group]] \
+    -location [list $x $trunk_y] -buffer_name scan_enable_$group -net_name scan_enable_$group]
+  lappend enable_cells $buffer
+  if {$group eq "centre"} {
+    set trunk_loads [list "[get_full_name $buffer]/A"]
+  } else {
+    dict lappend enable_taps $group [list $x "[get_full_name $buffer]/A"]
+  }
+}
+foreach taps [dict values $enable_taps] {
+  foreach tap $taps {
+    lappend trunk_loads [lindex $tap 1]
+  }
+}
+set port_buffer [insert_buffer -buffer_cell $enable_trunk_buffer -load_pins [get_pins $trunk_loads] \
+  -location [list $enable_x [expr {$enable_y + 1.08}]] -buffer_name scan_enable_port -net_name scan_enable_port]
+set spine_buffer [insert_buffer -buffer_cell $enable_trunk_buffer -load_pins [get_pins $trunk_loads] \
+  -location [list $middle_x $trunk_y] -buffer_name scan_enable_spine -net_name scan_enable_spine]
+lappend enable_cells $port_buffer $spine_buffer {*}[spine_trunk $enable_taps $middle_x $trunk_y \
+  $enable_trunk_buffer $enable_trunk_step scan_enable_trunk]
+set enable_nets {}
+foreach cell $enable_cells {
+  set_dont_touch $cell
+  if {[string match *scan_enable_trunk* [get_full_name $cell]] || $cell in [list $port_buffer $spine_buffer]} {
+    lappend enable_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+  }
+}
+hold_net_layers $trunk_layers [get_nets $enable_nets]
+utl::info FLW 44 "scan: scan_en trunk of [llength $enable_cells] buffers"
+
+# Both are legalized once and then held for the timed placement
+detailed_placement
+foreach cell [concat $chain $enable_cells] {
+  [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+}
+
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+remove_column_fences
+
+# ---------------------------------------------------------------------------
+# Scan inputs
+# ---------------------------------------------------------------------------
 
 # A chain that starts at a top register takes scan_in with no logic ahead
 # of it, while its clock comes late through the column tree, so every such
@@ -114,7 +199,9 @@ utl::info FLW 42 "partition outputs: $output_buffers drivers at the pins"
 
 # Long wires get repeaters every max_wire_length. The links run along the
 # spine, where their repeaters stand.
+# Every data port gets a buffer of its own ahead of its logic
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 detailed_placement
