@@ -156,6 +156,10 @@ module izoard_tb;
   bit           measure_spills    = 1'b0;
   int           measured_spills   = 0;
   longint       last_spill_cycle  = -1;
+  bit           measure_build     = 1'b0;
+  longint       build_start_cycle = -1;
+  longint       build_end_cycle   = -1;
+  logic [31:0]  build_marker      = '0;
 
   // =========================================================================
   // Checks and verdict
@@ -274,6 +278,9 @@ module izoard_tb;
           reset_first_hits++;
         end
         model.accept(beat, cycle);
+        if (measure_build && build_start_cycle < 0) begin
+          build_start_cycle = cycle;
+        end
         if (beat.kind == BEAT_CONFIG && beat.key[7:0] == CMD_CLEAR) begin
           clear_cycle       = cycle;
           clear_await_ready = 1'b1;
@@ -313,6 +320,9 @@ module izoard_tb;
                 fail($sformatf("unknown row ID on lane %0d", lane));
               end else begin
                 model.check_emit(out_row_id[32*lane +: 32]);
+                if (measure_build && out_row_id[32*lane +: 32] == build_marker) begin
+                  build_end_cycle = cycle;
+                end
                 if (measure_latency && model.accept_cycle_of.exists(out_row_id[32*lane +: 32])) begin
                   latency_rows++;
                   if (cycle - model.accept_cycle_of[out_row_id[32*lane +: 32]] > latency_max) begin
@@ -1408,6 +1418,58 @@ module izoard_tb;
     if (latency_max > LATENCY_LIMIT) begin
       fail($sformatf("key-in to row-out latency %0d cycles, above %0d", latency_max, LATENCY_LIMIT));
     end
+
+    bank_build_rate(32);
+  endtask
+
+  // Every bank in turn builds alone: right rows of one bank go to its
+  // partition at full rate, followed by one left row that is emitted once
+  // the partition has drained. At half a row per cycle the window from the
+  // first build beat to that emit is at most two cycles a row, plus one
+  // latency for the first row to arrive and one for the left row to leave.
+  task automatic bank_build_rate(int rows);
+    logic [63:0] right [$];
+    logic [63:0] marker;
+    logic [63:0] h;
+    logic [31:0] id;
+    longint      window;
+    longint      worst;
+    worst = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      right.delete();
+      for (int i = 0; i < rows; i++) begin
+        right.push_back(make_key(bank, bank, rng.below(BUCKETS), 51'(rng.next())));
+      end
+      wait_quiet(20);
+      build_start_cycle = -1;
+      build_end_cycle   = -1;
+      measure_build     = 1'b1;
+      send_list(BEAT_RIGHT, right);
+
+      // The build rows may give the left row a Bloom hit, so its right
+      // bucket lies in another bank and is not flagged
+      do begin
+        marker = emit_key(bank);
+        h      = reference_hash(marker);
+      end while (int'(h[60:58]) == bank || model.right_flagged(marker));
+      send_one(BEAT_LEFT, marker, id);
+      build_marker = id;
+      wait_quiet(8);
+      measure_build = 1'b0;
+      if (model.outcome_of[id] != LEFT_EMITTED) begin
+        fail($sformatf("build rate marker %08h was not emitted by the reference", id));
+      end
+      window = build_end_cycle - build_start_cycle;
+      if (build_end_cycle < 0 || window > 2 * rows + 2 * LATENCY_LIMIT) begin
+        fail($sformatf("bank %0d built %0d rows in %0d cycles, above %0d", bank, rows, window,
+                       2 * rows + 2 * LATENCY_LIMIT));
+      end
+      if (window > worst) begin
+        worst = window;
+      end
+    end
+    $display("INFO build of %0d rows in one bank: %0d cycles at most, limit %0d", rows, worst,
+             2 * rows + 2 * LATENCY_LIMIT);
   endtask
 
   // -------------------------------------------------------------------------
