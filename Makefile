@@ -6,6 +6,7 @@ include tools/common.mk
 include tools/partition.mk
 include tools/top.mk
 include tools/eqcheck.mk
+include eco/stepping_b.mk
 include tools/scan_sim.mk
 include tools/reset_check.mk
 include tools/reports.mk
@@ -24,7 +25,7 @@ RTL_TOP       := $(sort $(wildcard rtl/top/*.sv))
 # ---------------------------------------------------------------------------
 
 .PHONY: test
-test: lock model-test script-test lint bench partition-place place-checks floorplan-check eqcheck early
+test: lock model-test script-test lint bench partition-place place-checks floorplan-check equivalence early
 	@echo "make test: every step passed"
 
 .PHONY: lock

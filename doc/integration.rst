@@ -86,7 +86,34 @@ inside a partition.
 6 Outline
 =========
 
-The top is a 2:1 rectangle of 777.6 x 388.8 um, derived in the top floorplan
-script from the partition's size and the two columns of top logic. Ingress
-ports stand on the west edge, egress and spill ports on the east edge, and
-clock, reset and scan ports on the south edge.
+The top is a 2:1 rectangle of 807.84 x 403.92 um (326,303 um2). The partitions
+stand in two rows of four around a horizontal spine, the upper row R0 with its
+pins on the south edge and the lower row MX with its pins on the north edge.
+The top's logic stands in two columns at the west and east edges of the die.
+The specification derives the outline from the partition's size and the top's
+cell area. At the top's cell area after synthesis the two columns set the
+width, so the height follows from the 2:1 ratio and the strips between the
+partitions and the north and south edges are wider than the least margin.
+
+The placement of the layout of commit a7144f7 is listed below, in um from the
+lower left corner of the die.
+
+===============================  ====================================================
+Item                             Placement
+===============================  ====================================================
+Die                              807.84 x 403.92
+Partition                        184.356 x 184.410
+Partitions 0 to 3 (R0)           y = 207.90, x = 27.216, 216.000, 404.784, 593.136
+Partitions 4 to 7 (MX)           y = 11.61, x as the row above
+West column                      x = 0 to 27.216
+East column                      x = 777.492 to 807.840
+Spine                            y = 196.02 to 207.90 (11.88 wide)
+Gaps between partitions          4.428, 4.428 and 3.996 wide, west to east
+North and south strips           11.61 wide each
+===============================  ====================================================
+
+Ingress ports stand on the west edge and egress and spill ports on the east
+edge, both between y = 152.0 and 251.9 um, around the spine's level. Clock,
+reset and scan ports stand on the south edge, with clk_core, rst_n and scan_clk
+on M5 at x = 401.436, 402.636 and 403.836 um, below the middle gap of the
+lower row.

@@ -622,6 +622,61 @@ row MX with pins on its north edge. Channels are at most 12 um wide. Ingress
 enters on the west, egress leaves on the east, clock and scan enter on the
 south.
 
+7.2.1 Outline
+~~~~~~~~~~~~~
+
+The outline follows from the partition abstract and the top's cell area. The
+least height holds two partitions, the spine and two edge margins. The width
+holds four partitions, three gaps and the two logic columns. Each column must
+hold its side's cells after scan, repair and the clock tree, taken as 1.5 times
+the synthesized area, at 60% density over the column's height. Each cell counts
+to the column of its logic cone, and the few gates that load both columns or
+neither are shared between the sides in proportion to the rest. The die's
+width is the larger of twice the least height and the row span plus both
+columns. The height is half that width, rounded up to eight placement rows
+(2.16 um), and the width is twice the height. Width left over beyond the
+columns' need is split between them, and height left over goes to the strips
+between the partitions and the north and south edges.
+Partition origins are then snapped to the 0.432 um M5 and site pitch in x and
+to the 0.27 um row in y, so the built gaps, spine and strips differ slightly
+from the nominal terms.
+
+The terms of the layout of commit a7144f7 are listed below. The cell areas are
+those of its synthesized top netlist.
+
+=========================================  ====================================  =============
+Term                                       Rule                                  Value
+=========================================  ====================================  =============
+Partition width, Wp                        Partition abstract                    184.356 um
+Partition height, Hp                       Partition abstract                    184.410 um
+Spine, s                                   Nominal, at most 12 um                12.000 um
+Gap between partitions, g                  Nominal, at most 12 um                4.320 um
+Least edge margin, m                       Nominal                               4.320 um
+Die edge to core, c                        Nominal, on every side                1.080 um
+Least height, H0                           2 Hp + s + 2 m                        389.460 um
+Row span, R                                4 Wp + 3 g                            750.384 um
+Top cell area, A                           Synthesized netlist                   8,683 um2
+Cell area by column of its cone            West, east, both or neither           4,082, 4,557, 43 um2
+West share, Sw                             West / (west + east)                  0.4725
+East share, Se                             East / (west + east)                  0.5275
+Column height, Hc                          H0 - 2 c                              387.300 um
+West column need, Nw                       1.5 A Sw / 0.60 / Hc                  26.48 um
+East column need, Ne                       1.5 A Se / 0.60 / Hc                  29.56 um
+Least width, W0                            max(2 H0, R + Nw + Ne)                806.42 um
+Die height, H                              W0 / 2, up to a multiple of 2.16 um   403.920 um
+Die width, W                               2 H                                   807.840 um
+Die area                                   W x H                                 326,303 um2
+West column, Cw                            Nw + (W - R - Nw - Ne) / 2, to 0.432  27.216 um
+East column, Ce                            W - R - Cw                            30.240 um
+Edge strip                                 (H - 2 Hp - s) / 2                    11.550 um
+=========================================  ====================================  =============
+
+After the origins are snapped, the built layout has an east column of
+30.348 um, gaps of 4.428, 4.428 and 3.996 um from west to east, a spine of
+11.88 um and north and south strips of 11.61 um. Every channel stays within the
+12 um limit. With the cell area above, the columns set the die's width and the
+2:1 ratio its height, so the least height is not the binding term.
+
 7.3 Layers and power
 --------------------
 
