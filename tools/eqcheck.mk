@@ -49,10 +49,10 @@ EQ_RUN     = build/scan/eq_$(EQ_LEVEL)
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with the inputs in in/.
-.PHONY: eqcheck
-eqcheck:
-	@test -n "$(EQ_TOP)" || { echo "eqcheck: unknown level $(EQ_LEVEL)"; exit 1; }
-	@test -f "$(EQ_NETLIST)" || { echo "eqcheck: no netlist $(EQ_NETLIST)"; exit 1; }
+.PHONY: equivalence
+equivalence:
+	@test -n "$(EQ_TOP)" || { echo "equivalence: unknown level $(EQ_LEVEL)"; exit 1; }
+	@test -f "$(EQ_NETLIST)" || { echo "equivalence: no netlist $(EQ_NETLIST)"; exit 1; }
 	rm -rf $(EQ_RUN)
 	mkdir -p $(EQ_RUN)/in
 	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_CELL_LIBS) $(EQ_MACRO_LIBS)) $(EQ_BOXES_$(EQ_LEVEL)) \

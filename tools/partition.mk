@@ -43,6 +43,8 @@ partition_inputs_gds       := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/gds.p
 partition_inputs_abstract  := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/abstract.tcl
 partition_inputs_view      := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/timing_view.tcl $(PARTITION_SDC)
 partition_inputs_picture   := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/picture.tcl
+partition_inputs_units_png := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/picture_units.tcl $(PARTITION_FLOW)/picture_legend.tcl
+partition_inputs_clock_png := $(PARTITION_DIR)/final.odb $(PARTITION_FLOW)/picture_clock.tcl $(PARTITION_FLOW)/picture_legend.tcl
 
 PARTITION_LAYOUT_STAGES := floorplan place cts route detail eco
 
@@ -64,12 +66,16 @@ $(PARTITION_STAMP)/abstract.hash: $(PARTITION_FLOW)/config.tcl FORCE
 $(PARTITION_STAMP)/picture.hash: FORCE
 	@$(call content_stamp,$@,$(partition_inputs_picture),$(partition_picture_env) $(partition_final_picture))
 
+$(PARTITION_STAMP)/units_png.hash $(PARTITION_STAMP)/clock_png.hash: \
+$(PARTITION_STAMP)/%.hash: FORCE
+	@$(call content_stamp,$@,$(partition_inputs_$*),$(partition_picture_env) $(partition_layout_picture))
+
 $(PARTITION_STAMP)/view_%.hash: $(partition_inputs_view) $(PARTITION_FLOW)/config.tcl FORCE
 	@$(call content_stamp,$@,$(partition_inputs_view) $(PARTITION_FLOW)/config.tcl,\
 	  $(partition_env) $(LIBS_$(call upper,$*)))
 
 # Each stamp waits for the products that it hashes
-$(foreach stage,$(PARTITION_LAYOUT_STAGES) abstract picture,\
+$(foreach stage,$(PARTITION_LAYOUT_STAGES) abstract picture units_png clock_png,\
   $(eval $(PARTITION_STAMP)/$(stage).hash: $(partition_inputs_$(stage))))
 
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -198,10 +204,32 @@ $(PARTITION_DIR)/reports/congestion.png: $(PARTITION_DIR)/route.odb $(PARTITION_
 	$(call run_picture,$(PARTITION_FLOW)/picture.tcl,$(PARTITION_DIR)/picture_congestion.log)
 	test -s $@
 
-.PHONY: partition-pictures partition-congestion partition-picture
+# The routed layout's cells coloured by RTL unit, and its clock nets by
+# level of the tree, each with a legend east of the die
+partition_layout_picture := PICTURE_RESOLUTION=0.25
+
+$(PARTITION_DIR)/reports/final_units.png: $(PARTITION_STAMP)/units_png.hash
+	mkdir -p $(PARTITION_DIR)/reports
+	rm -f $@
+	$(partition_picture_env) PICTURE_DEF=$(PARTITION_DIR)/final.def PICTURE_OUT=$@ $(partition_layout_picture) \
+	$(call run_picture,$(PARTITION_FLOW)/picture_units.tcl,$(PARTITION_DIR)/picture_units.log)
+	convert $@ -strip +dither -colors 256 PNG8:$@
+	test -s $@
+
+$(PARTITION_DIR)/reports/final_clock.png: $(PARTITION_STAMP)/clock_png.hash
+	mkdir -p $(PARTITION_DIR)/reports
+	rm -f $@
+	$(partition_picture_env) PICTURE_DEF=$(PARTITION_DIR)/final.def PICTURE_OUT=$@ $(partition_layout_picture) \
+	$(call run_picture,$(PARTITION_FLOW)/picture_clock.tcl,$(PARTITION_DIR)/picture_clock.log)
+	convert $@ -strip +dither -colors 256 PNG8:$@
+	test -s $@
+
+.PHONY: partition-pictures partition-congestion partition-picture partition-placement-picture partition-clock-picture
 partition-pictures: $(foreach stage,floorplan place,$(PARTITION_DIR)/reports/$(stage).png)
 partition-congestion: $(PARTITION_DIR)/reports/congestion.png
 partition-picture: $(PARTITION_DIR)/reports/final.png
+partition-placement-picture: $(PARTITION_DIR)/reports/final_units.png
+partition-clock-picture: $(PARTITION_DIR)/reports/final_clock.png
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -49,6 +49,9 @@ top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
 top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl
 top_inputs_gds       := $(TOP_DIR)/6_final.odb flow/partition/gds.py flow/reports/gds_vias.py
 top_inputs_picture   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl
+top_inputs_columns   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
+                        flow/partition/picture_legend.tcl
+top_inputs_clock     := $(TOP_DIR)/6_final.odb flow/partition/picture_clock.tcl flow/partition/picture_legend.tcl
 
 # The partition's views are hashed with every stage but are not made from
 # here: the partition's own targets build them, and a missing view stops the
@@ -71,6 +74,12 @@ $(TOP_STAMP)/gds.hash: $(top_inputs_gds) FORCE
 
 $(TOP_STAMP)/picture.hash: $(top_inputs_picture) FORCE
 	@$(call content_stamp,$@,$(top_inputs_picture) $(PARTITION_LEF),)
+
+$(TOP_STAMP)/columns.hash $(TOP_STAMP)/clock.hash: \
+$(TOP_STAMP)/%.hash: FORCE
+	@$(call content_stamp,$@,$(top_inputs_$*) $(PARTITION_LEF),$(top_layout_picture))
+$(TOP_STAMP)/columns.hash: $(top_inputs_columns)
+$(TOP_STAMP)/clock.hash: $(top_inputs_clock)
 
 # Each stamp waits for the products that it hashes
 $(foreach stage,$(TOP_LAYOUT_STAGES),$(eval $(TOP_STAMP)/$(stage).hash: $(top_inputs_$(stage))))
@@ -189,9 +198,36 @@ $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,$(TOP_FLOW)/picture.tcl,$(TOP_DIR)/picture_$*.log)
 	test -s $@
 
-.PHONY: top-pictures top-picture
+# The routed layout's cells coloured by column and fence, and its clock nets
+# by level of the tree, each with a legend below the die. The first run also
+# draws the die alone at README size.
+top_layout_picture := PICTURE_RESOLUTION=0.5 PICTURE_LEGEND=south
+
+$(TOP_DIR)/reports/final_columns.png $(TOP_DIR)/reports/final_small.png &: $(TOP_STAMP)/columns.hash
+	mkdir -p $(TOP_DIR)/reports
+	rm -f $(TOP_DIR)/reports/final_columns.png $(TOP_DIR)/reports/final_small.png
+	$(top_env) PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_OUT=$(TOP_DIR)/reports/final_columns.png $(top_layout_picture) \
+	PICTURE_SMALL=$(TOP_DIR)/reports/final_small.png PICTURE_SMALL_WIDTH=600 \
+	$(call top_picture,$(TOP_FLOW)/picture_columns.tcl,$(TOP_DIR)/picture_columns.log)
+	for picture in final_columns final_small; do \
+	  convert $(TOP_DIR)/reports/$$picture.png -strip +dither -colors 256 PNG8:$(TOP_DIR)/reports/$$picture.png && \
+	  test -s $(TOP_DIR)/reports/$$picture.png || exit 1; \
+	done
+
+$(TOP_DIR)/reports/final_clock.png: $(TOP_STAMP)/clock.hash
+	mkdir -p $(TOP_DIR)/reports
+	rm -f $@
+	TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS=$(PARTITION_LEF) \
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_OUT=$@ $(top_layout_picture) \
+	$(call top_picture,flow/partition/picture_clock.tcl,$(TOP_DIR)/picture_clock.log)
+	convert $@ -strip +dither -colors 256 PNG8:$@
+	test -s $@
+
+.PHONY: top-pictures top-picture top-placement-picture top-clock-picture
 top-pictures: $(TOP_DIR)/reports/1_floorplan.png $(TOP_DIR)/reports/3_place.png
 top-picture: $(TOP_DIR)/reports/final.png
+top-placement-picture: $(TOP_DIR)/reports/final_columns.png $(TOP_DIR)/reports/final_small.png
+top-clock-picture: $(TOP_DIR)/reports/final_clock.png
 
 # ---------------------------------------------------------------------------
 # Sign-off
