@@ -538,8 +538,8 @@ Port to the root buffer           190 ps  A buffer at the port, the wire up the 
                                           middle gap, the capture gate, the root mux and a
                                           root buffer at the spine centre
 Root buffer to a partition pin    140 ps  The partition's root gate beside the root mux, a
-                                          branch of repeaters along the spine on wide M6 and
-                                          M7 wires, and a driver at the pin
+                                          branch of repeaters along the spine on M6 and M7,
+                                          and a driver at the pin
 Partition pin to its registers    250 ps  The partition's own tree, for an edge of at most
                                           30 ps at the pin
 Total                             580 ps

@@ -322,9 +322,8 @@ set trunk_buffer      BUFx16f_ASAP7_75t_L
 set trunk_step        100.0
 set trunk_row         -4
 set trunk_layers      M6-M7
-# Trunk and branch wires at twice the width and spacing
-set trunk_ndr_layers  M6:M7
-set trunk_wire_scale  *2
+# Trunk and branch wires keep the default width: the links fill the spine's
+# M6, and global routing dropped the wider rule there
 
 # Partition branches: a driver at each clock pin, this far into the spine,
 # and repeaters at most branch_step apart back to the partition's gate
@@ -363,5 +362,10 @@ set link_pin_pattern {req_* res_*}
 set route_bottom     M2
 set route_top        M7
 set route_adjustment {M2 0.50 M3 0.30 M4 0.30 M5 0.30 M6 0.20 M7 0.20}
+# The links' global routes filled over 90% of the spine's M6 tracks along its
+# whole length, and with the clock branches and the scan_en trunk added the
+# detailed route no longer closed there. A cut of M6 capacity in the spine
+# sends part of the links over the partitions.
+set spine_m6_adjustment 0.40
 set route_iterations 64
 set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -152,12 +152,6 @@ set branch_nets [lsort -unique [concat \
 hold_net_layers $trunk_layers [get_nets $branch_nets]
 utl::info FLW 54 "clock: [llength $branch_cells] buffers on the eight partition branches"
 
-# Trunk and branches get wide wires at twice the spacing, which halves
-# their resistance
-create_ndr -name clock_trunk -width [list $trunk_ndr_layers $trunk_wire_scale] -spacing [list $trunk_ndr_layers $trunk_wire_scale]
-foreach net [lsort -unique [concat $trunk_nets $port_nets $branch_nets]] {
-  assign_ndr -ndr clock_trunk -net $net
-}
 
 # Every gated clock below the trunk gets a tree, the partition gates'
 # single pins aside

@@ -18,6 +18,19 @@ hold_link_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set dbu   [$block getDbUnitsPerMicron]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend boxes [$inst getBBox]
+  }
+}
+set spine_low  [expr {[tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMax] < [[$block getDieArea] yMax] / 2 ? [$box yMax] : [continue]}}]] / double($dbu)}]
+set spine_high [expr {[tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] > [[$block getDieArea] yMax] / 2 ? [$box yMin] : [continue]}}]] / double($dbu)}]
+set row_west   [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu)}]
+set row_east   [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}]
+set_global_routing_region_adjustment [list $row_west $spine_low $row_east $spine_high] \
+  -layer M6 -adjustment $spine_m6_adjustment
 global_route \
   -guide_file $build_dir/5_route.guide \
   -congestion_iterations $route_iterations \
