@@ -8,15 +8,15 @@ izoard_partition,bench_idle_start_ns,3605
 izoard_partition,bench_latency_cycles,17
 izoard_partition,bench_overload_spills_per_cycle,0.4001
 izoard_partition,bench_probe_rows_per_cycle,4
-izoard_partition,cell_area_um2,6390.98
+izoard_partition,cell_area_um2,6495.13
 izoard_partition,core_area_um2,33205.2
 izoard_partition,die_area_um2,33997.1
 izoard_partition,excepted_endpoints,0
 izoard_partition,exceptions,1
-izoard_partition,hold_slack_ns,0.010188
+izoard_partition,hold_slack_ns,0.002611
 izoard_partition,period_ns,1
-izoard_partition,power_mw,64.0331
-izoard_partition,setup_slack_ns,0.080261
-izoard_partition,synth_cells,24446
+izoard_partition,power_mw,64.1224
+izoard_partition,setup_slack_ns,0.065715
+izoard_partition,synth_cells,24469
 izoard_partition,timed_endpoints,73537
-izoard_partition,wire_length_um,419085
+izoard_partition,wire_length_um,417293
