@@ -596,6 +596,20 @@ boundary. Each partition has 10 chains and the top 20, so the top has 100
 scan_in and 100 scan_out ports. Partition k's chains are top chains 10k to
 10k + 9, and the top's own chains are 80 to 99.
 
+In capture mode the capture clock controller passes exactly two rises of
+clk_core, launch and capture, to the root of every register's clock tree.
+Each clock gate latches its enable (ENA or scan_en) while its clock is low and
+passes a rise only when the latched enable is high. A register or clock gate
+input therefore sees a rise only when every gate on its path from the root had
+its enable high at that rise. The enables of the region gates, the partition
+root gates and the inferred gates follow scanned registers, so the launch rise
+can change them, and a gate that was open at launch can be closed at capture,
+or the reverse. A register behind such a gate sees one rise or none, and the
+expected response of a pattern must follow from the same rule. The scan
+capture simulation traces every scanned register and clock gate of the routed
+netlists to the gate that clocks it, predicts its rises from the enables at
+the two rises, and fails on any difference.
+
 7 Floorplan
 ===========
 

@@ -10,14 +10,26 @@ package scan_monitor_pkg;
   localparam int TOP_GATES       = 2;
   localparam int PARTITION_GATES = 3;
 
+  localparam int WINDOW = 32;
+
   bit          counting;
+  bit          sample;
   bit          tally;
+  int unsigned cycle;
   int unsigned pulses [4][4];
+
+  // Per clock pin of the last window, by instance path
+  logic [WINDOW-1:0] rises    [string];
+  logic [WINDOW-1:0] enables  [string];
+  int unsigned       counts   [string];
 
   function automatic void clear();
     foreach (pulses[class_index, count]) begin
       pulses[class_index][count] = 0;
     end
+    rises.delete();
+    enables.delete();
+    counts.delete();
   endfunction
 
 endpackage
@@ -26,16 +38,23 @@ endpackage
 module scan_pulse_counter #(
   parameter bit GATE = 1'b0
 ) (
-  input logic clock
+  input logic clock,
+  input logic enable
 );
 
-  string       path;
-  int          pin_class;
-  int unsigned count   = 0;
-  int unsigned counted = 0;
+  localparam int WINDOW = scan_monitor_pkg::WINDOW;
+
+  string             path;
+  string             cell_path;
+  int                pin_class;
+  int unsigned       count   = 0;
+  int unsigned       counted = 0;
+  logic [WINDOW-1:0] rise_cycles;
+  logic [WINDOW-1:0] enable_cycles;
 
   initial begin
     path = $sformatf("%m");
+    cell_path = path.substr(0, path.len() - 10);
     pin_class = GATE ? scan_monitor_pkg::TOP_GATES : scan_monitor_pkg::TOP_FLOPS;
     for (int i = 0; i + 12 <= path.len(); i++) begin
       if (path.substr(i, i + 11) == "u_partition_") begin
@@ -53,7 +72,15 @@ module scan_pulse_counter #(
 
   always @(posedge clock) begin
     if (scan_monitor_pkg::counting) begin
-      count <= count + 1;
+      count       <= count + 1;
+      rise_cycles <= rise_cycles | (WINDOW'(1) << scan_monitor_pkg::cycle);
+    end
+  end
+
+  // Enable as the next rise will latch it
+  always @(posedge scan_monitor_pkg::sample) begin
+    if (scan_monitor_pkg::counting && scan_monitor_pkg::cycle < WINDOW) begin
+      enable_cycles[scan_monitor_pkg::cycle] = enable;
     end
   end
 
@@ -62,7 +89,19 @@ module scan_pulse_counter #(
     if (pin_class >= 0) begin
       scan_monitor_pkg::pulses[pin_class][(count - counted > 3) ? 3 : count - counted] += 1;
     end
-    counted = count;
+    scan_monitor_pkg::rises[cell_path]  = rise_cycles;
+    scan_monitor_pkg::counts[cell_path] = count - counted;
+    if (GATE) begin
+      scan_monitor_pkg::enables[cell_path] = enable_cycles;
+    end
+    counted       = count;
+    rise_cycles   = '0;
+    enable_cycles = '0;
+  end
+
+  initial begin
+    rise_cycles   = '0;
+    enable_cycles = '0;
   end
 
 endmodule
@@ -71,7 +110,7 @@ endmodule
 `define SCAN_FLOP(name) \
 module name (output wire QN, input wire CLK, input wire D, input wire SE, input wire SI); \
   name``_function u_function (.QN(QN), .CLK(CLK), .D(D), .SE(SE), .SI(SI)); \
-  scan_pulse_counter #(.GATE(1'b0)) u_pulses (.clock(CLK)); \
+  scan_pulse_counter #(.GATE(1'b0)) u_pulses (.clock(CLK), .enable(1'b1)); \
 endmodule
 
 // Latch-based clock gates, transparent while CLK is low
@@ -84,7 +123,7 @@ module name (output wire GCLK, input wire CLK, input wire ENA, input wire SE); \
     end \
   end \
   assign GCLK = CLK & enable_latch; \
-  scan_pulse_counter #(.GATE(1'b1)) u_pulses (.clock(CLK)); \
+  scan_pulse_counter #(.GATE(1'b1)) u_pulses (.clock(CLK), .enable(ENA | SE)); \
 endmodule
 
 // Cells without logic

@@ -48,7 +48,134 @@ module scan_top_tb;
 
   `include "scan_flush.svh"
 
-  // Capture: load a pattern, stop the shift clock, lower scan_en and count
+  // ---------------------------------------------------------------------------
+  // Capture pulse rule
+  // ---------------------------------------------------------------------------
+
+  localparam int WINDOW = scan_monitor_pkg::WINDOW;
+
+  string             dut_path;
+  string             clock_parent [string];
+  bit                clock_gate   [string];
+  logic [WINDOW-1:0] passed       [string];
+
+  function automatic void read_clock_tree(string file_name);
+    int    handle;
+    string line;
+    string kind;
+    string sink;
+    string parent;
+
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      $fatal(1, "scan: no clock tree %s", file_name);
+    end
+    while ($fgets(line, handle) > 0) begin
+      if ($sscanf(line, "%s %s %s", kind, sink, parent) == 3 && (kind == "gate" || kind == "flop")) begin
+        clock_parent[sink] = parent;
+        clock_gate[sink]   = (kind == "gate");
+      end
+    end
+    $fclose(handle);
+    if (clock_parent.num() == 0) begin
+      $fatal(1, "scan: clock tree %s lists no clock pins", file_name);
+    end
+  endfunction
+
+  function automatic int ones(logic [WINDOW-1:0] bits);
+    int total = 0;
+    for (int i = 0; i < WINDOW; i++) begin
+      total += (bits[i] === 1'b1);
+    end
+    return total;
+  endfunction
+
+  // Rises that a gate passes: those reaching its CLK pin while the enable it
+  // latches is high, down from the clock port, which rises in every cycle
+  function automatic logic [WINDOW-1:0] passed_by(string gate);
+    logic [WINDOW-1:0] reaching;
+    if (gate == "port") begin
+      return {WINDOW{1'b1}} >> (WINDOW - CAPTURE_CYCLES);
+    end
+    if (!passed.exists(gate)) begin
+      if (!clock_parent.exists(gate) || !scan_monitor_pkg::enables.exists({dut_path, gate})) begin
+        $fatal(1, "scan: clock gate %s is not in the simulation", gate);
+      end
+      reaching     = passed_by(clock_parent[gate]);
+      passed[gate] = reaching & scan_monitor_pkg::enables[{dut_path, gate}];
+    end
+    return passed[gate];
+  endfunction
+
+  // Compare every clock pin with the rule. The capture gate, the one gate on
+  // the clock port, must pass exactly the launch and capture rises.
+  function automatic int check_rule(string name);
+    int                failures = 0;
+    int                shown    = 0;
+    int                checked  = 0;
+    int                roots    = 0;
+    int                behind   [string][3];
+    logic [WINDOW-1:0] expected;
+    logic [WINDOW-1:0] seen;
+    logic [WINDOW-1:0] root_rises = '0;
+
+    passed.delete();
+    foreach (clock_parent[sink]) begin
+      if (!scan_monitor_pkg::rises.exists({dut_path, sink})) begin
+        $display("scan: capture %s, %s of the clock tree has no pulse counter", name, sink);
+        failures++;
+        continue;
+      end
+      if (clock_parent[sink] == "port") begin
+        roots++;
+        root_rises = passed_by(sink);
+        if (!clock_gate[sink] || ones(passed_by(sink)) != 2) begin
+          $display("scan: capture %s, %s on the clock port passed %0d rises (%b), expected 2",
+                   name, sink, ones(root_rises), root_rises[CAPTURE_CYCLES-1:0]);
+          failures++;
+        end
+      end
+      expected = passed_by(clock_parent[sink]);
+      seen     = scan_monitor_pkg::rises[{dut_path, sink}];
+      checked++;
+      if (seen !== expected || scan_monitor_pkg::counts[{dut_path, sink}] != ones(expected)) begin
+        if (shown < 10) begin
+          $display("scan: capture %s, %s behind %s saw %0d rises (%b), the rule gives %0d (%b)",
+                   name, sink, clock_parent[sink], scan_monitor_pkg::counts[{dut_path, sink}],
+                   seen[CAPTURE_CYCLES-1:0], ones(expected), expected[CAPTURE_CYCLES-1:0]);
+          shown++;
+        end
+        failures++;
+      end
+      if (clock_gate[sink] && clock_parent[sink] != "port") begin
+        if (!behind.exists(clock_parent[sink])) begin
+          behind[clock_parent[sink]] = '{0, 0, 0};
+        end
+        behind[clock_parent[sink]][(scan_monitor_pkg::counts[{dut_path, sink}] > 2) ? 2 : scan_monitor_pkg::counts[{dut_path, sink}]]++;
+      end
+    end
+    if (roots != 1) begin
+      $display("scan: capture %s, %0d clock pins on the clock port, expected the capture gate alone", name, roots);
+      failures++;
+    end
+
+    // Gates that clock other gates, with their enables at the launch and
+    // capture rises
+    foreach (behind[gate]) begin
+      string latched = "";
+      for (int cycle = 0; cycle < CAPTURE_CYCLES; cycle++) begin
+        if (root_rises[cycle] === 1'b1) begin
+          latched = {latched, $sformatf("%b", scan_monitor_pkg::enables[{dut_path, gate}][cycle])};
+        end
+      end
+      $display("scan: capture %s, %s enable %s, gate inputs behind it with 0/1/2 pulses: %0d %0d %0d",
+               name, gate, latched, behind[gate][0], behind[gate][1], behind[gate][2]);
+    end
+    $display("scan: capture %s, %0d clock pins checked against the rule, %0d differ", name, checked, failures);
+    return failures;
+  endfunction
+
+  // Capture: load a pattern, stop the shift clock, lower scan_en and record
   // the rising edges at every scan flop and clock gate input
   task automatic capture(input string name, input int fill);
     int unsigned pulses [4][4];
@@ -69,47 +196,32 @@ module scan_top_tb;
       shift_edge(bits);
     end
 
+    // Enables are sampled a quarter period before each rise, when the gate
+    // latches are transparent and settled
     #(20ns);
     scan_monitor_pkg::clear();
-    scan_monitor_pkg::counting = 1'b1;
     @(negedge clk_core);
     scan_en = 1'b0;
-    repeat (CAPTURE_CYCLES) @(posedge clk_core);
-    #(0.25ns);
+    scan_monitor_pkg::counting = 1'b1;
+    for (int cycle = 0; cycle < CAPTURE_CYCLES; cycle++) begin
+      scan_monitor_pkg::cycle = cycle;
+      #(0.25ns);
+      scan_monitor_pkg::sample = 1'b1;
+      @(posedge clk_core);
+      scan_monitor_pkg::sample = 1'b0;
+      @(negedge clk_core);
+    end
     scan_monitor_pkg::counting = 1'b0;
     scan_monitor_pkg::tally = 1'b1;
     #(0.25ns);
     scan_monitor_pkg::tally = 1'b0;
     pulses = scan_monitor_pkg::pulses;
 
-    failures = 0;
     for (int pin_class = 0; pin_class < 4; pin_class++) begin
       $display("scan: capture %s, %s: pins with 0/1/2/more pulses: %0d %0d %0d %0d", name, classes[pin_class],
                pulses[pin_class][0], pulses[pin_class][1], pulses[pin_class][2], pulses[pin_class][3]);
-      if (pulses[pin_class][3] != 0) begin
-        failures++;
-      end
     end
-
-    // The root clock reaches every top gate input and the ungated top flops,
-    // also with zeros in the scanned reset synchronizer
-    if (pulses[scan_monitor_pkg::TOP_FLOPS][2] == 0) begin
-      failures++;
-    end
-    if (pulses[scan_monitor_pkg::TOP_GATES][0] + pulses[scan_monitor_pkg::TOP_GATES][1] != 0) begin
-      failures++;
-    end
-
-    // With ones loaded the root gate enables stay high (an idle count of all
-    // ones is not idle), so both pulses reach every partition
-    if (fill == 1) begin
-      if (pulses[scan_monitor_pkg::PARTITION_FLOPS][2] == 0) begin
-        failures++;
-      end
-      if (pulses[scan_monitor_pkg::PARTITION_GATES][0] + pulses[scan_monitor_pkg::PARTITION_GATES][1] != 0) begin
-        failures++;
-      end
-    end
+    failures = check_rule(name);
 
     if (failures != 0) begin
       $display("scan: capture %s FAILED", name);
@@ -121,9 +233,13 @@ module scan_top_tb;
   initial begin
     string chains;
     string partition_chains;
-    if (!$value$plusargs("chains=%s", chains) || !$value$plusargs("partition_chains=%s", partition_chains)) begin
-      $fatal(1, "scan: give +chains=FILE and +partition_chains=FILE");
+    string clock_tree;
+    if (!$value$plusargs("chains=%s", chains) || !$value$plusargs("partition_chains=%s", partition_chains)
+        || !$value$plusargs("clock_tree=%s", clock_tree)) begin
+      $fatal(1, "scan: give +chains=FILE, +partition_chains=FILE and +clock_tree=FILE");
     end
+    dut_path = {$sformatf("%m"), ".dut."};
+    read_clock_tree(clock_tree);
     read_chain_file(chains, 0);
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       read_chain_file(partition_chains, partition * PARTITION_CHAINS);
