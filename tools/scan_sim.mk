@@ -5,6 +5,12 @@
 SCAN_SIM_DIR  ?= build/scan/sim
 SCAN_SEED     ?= 1
 SCAN_THREADS  ?= 2
+
+# The top runs on one thread held to one CPU (--repeat). With the per-pin
+# capture records of the monitor package, any run that spread over two CPUs
+# was about thirty times slower.
+SCAN_TOP_THREADS ?= 1
+
 SCAN_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 SCAN_NLDM      = $(SCAN_PLATFORM)/lib/NLDM
 
@@ -47,6 +53,8 @@ scan-sim-partition: $(SCAN_SIM_DIR)/cells.v
 scan-sim-top: $(SCAN_SIM_DIR)/cells.v
 	@for file in $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS); do \
 	  test -f $$file || { echo "scan: no $$file"; exit 1; }; done
-	poppy sim --threads $(SCAN_THREADS) -nospecify --timescale 1ns/1ps +incdir+tb/scan $(SCAN_SIM_DIR)/cells.v tb/scan/scan_cells.sv $(SCAN_MACROS) \
+	python3 tb/scan/clock_tree.py --top $(SCAN_TOP_NETLIST) --partition $(SCAN_PARTITION_NETLIST) \
+	  -o $(SCAN_SIM_DIR)/clock_tree.txt
+	poppy sim --threads $(SCAN_TOP_THREADS) --repeat -nospecify --timescale 1ns/1ps +incdir+tb/scan $(SCAN_SIM_DIR)/cells.v tb/scan/scan_cells.sv $(SCAN_MACROS) \
 	  $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/scan_top_tb.sv --top scan_top_tb --seed $(SCAN_SEED) \
-	  +chains=$(SCAN_TOP_CHAINS) +partition_chains=$(SCAN_PARTITION_CHAINS)
+	  +chains=$(SCAN_TOP_CHAINS) +partition_chains=$(SCAN_PARTITION_CHAINS) +clock_tree=$(SCAN_SIM_DIR)/clock_tree.txt
