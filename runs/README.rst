@@ -33,6 +33,9 @@ Timing ECO on the routed top           top        ECO route        -4.5      -0.
 Useful skew, round A                   top        detailed route   -127.4    -11.7     +3.1      0         0        326,301      top-fourth-route.rst
 Skew and pin drivers, round B          top        detailed route   -43.2     -5.0      +7.2      0         0        326,301      top-fourth-route.rst
 Round B, whole sign-off                top        sign-off         -45.5     -5.4      +1.3      0         7,651    326,301      top-signoff.txt
+Shallow tree, link budgets             partition  sign-off         +65.7     0         +2.6      0         0        33,997       partition-signoff.txt
+Designed trunks, no spine cut          top        detailed route   +2.7      n/a       +7.0      0         140,519  326,303      top-fifth-route.rst
+Designed trunks, spine M6 cut          top        detailed route   -35.9     -0.29     +6.5      0         0        326,303      top-fifth-route.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts

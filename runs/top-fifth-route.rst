@@ -149,3 +149,35 @@ At the partitions' supply pins the top's drop is 0.99% on VDD and 1.26% on
 VSS, so with the partition's own 0.42% the two levels sum to 1.41% and 1.68%
 against 2.5% per rail. Idle power is 1.6% of full load (1.833 of 116.952 mW
 standard-cell power at TT with SPEF).
+
+9 Sign-off
+==========
+
+The whole sign-off run with --record on this layout had not ended when the
+record was written; the lines that had are in top-signoff.txt. Against the
+a7144f7 run the open items changed as listed below.
+
+==================  =====================================  =====================================
+Check               a7144f7                                This layout
+==================  =====================================  =====================================
+slack, func setup   -45.5 ps at SS, 349 ends               -62.0 ps at SS, 69 ends
+slack, shift setup  -5.56 ns on scan_en                    passes
+slack, shift hold   -24.1 ps on 2 chain heads              -17.5 ps on 2 chain heads
+electrical          414 slew pins, 2 loads, 239 ports      23 slew pins
+ir (tool)           6.88% / 7.25%                          6.89% / 7.26%
+drc (tool)          7,651 M4.W.3                           7,439 M4.W.3
+==================  =====================================  =====================================
+
+Passing in both: LVS, equivalence, gate simulation, mutants (29 of 30 in the
+'all' draw), grid, power, macros, parasitics, corners, placement, bench and
+coverage.
+
+10 Next
+=======
+
+Balance the clock branches on routed parasitics, since the far branches come
+80 ps later than their placement estimate, and bring the capture controller
+into the window. Give the request links into partitions 3 and 7 room in the
+spine, for example by moving the clock branches and the scan_en trunk to M4,
+so that the M6 cut can be smaller. Repair hold at the two chain heads under
+the shift constraints. Trace the unknown enable in the scan capture.

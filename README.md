@@ -8,62 +8,68 @@ top level (`izoard`) holding eight copies of one hardened partition
 (`izoard_partition`), each with eight 256x128 table banks and a 256x64 Bloom
 filter, 72 SRAM macros in all.
 
-![Routed partition: eight table banks in R0/MY pairs across the middle band, pins on the south (spine) edge](runs/partition-final.png)
+![Top of commit 99e5674, placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
 
-![Routed top: eight partitions in two rows around the spine, logic columns at the west and east edges](runs/top-final.png)
+Placement and clock tree pictures of both levels are in `runs/`
+(`top-placement.png`, `top-clock.png`, `partition-placement.png`,
+`partition-clock.png`), with the routed layouts of earlier rounds.
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run (configuration of
-commit `c20602b`, layout built from the RTL of commit `2aa5a58`, excerpts in
-`runs/partition-signoff.txt`). The top's come from the layout built from
-commit `a7144f7` (`runs/top-fourth-route.rst`), from its whole sign-off run on
-that layout (`runs/top-signoff.txt`) and from the project's own checks on the
-same netlists, except where a row names the earlier layout of commit `f4dbaa0`. Figures that rest on the typical-only SRAM views are estimates.
+The partition's figures come from its whole sign-off run with `--record` on
+the layout built by commit `5b43123` with the bench of commit `c137b4b`
+(excerpts in `runs/partition-signoff.txt`, figures in `runs/signoff.csv`).
+The top's come from the round E layout built by commit `99e5674`
+(`runs/top-fifth-route.rst`), from its whole sign-off run on that layout
+(`runs/top-signoff.txt`) and from the project's own checks on the same
+netlists. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +80.3 ps | -45.5 ps routed, 349 ends in the east column (open) | partition sign-off; top sign-off slack |
-| Hold slack at FF | >= 0 | +10.2 ps | +1.3 ps | partition sign-off; top sign-off slack |
-| Setup and hold, flat across both levels | >= 0 | | -129.2 ps setup at SS, -49.2 ps hold at SS, -27.1 ps hold at FF, func mode (open) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps | -62.0 ps, 69 ends on the request links into partitions 3 and 7 (open) | partition sign-off; top sign-off slack |
+| Hold slack at FF | >= 0 | +2.6 ps | func passes; shift -10.4 ps at FF and -17.5 ps at SS on 2 chain heads (open) | partition sign-off; top sign-off slack |
+| Setup and hold, flat across both levels | >= 0 | | func: -117.2 ps setup at SS, -31.0 ps hold at SS, -17.6 ps at FF; shift: +60.3 ps setup, -31.0 ps hold at SS (open) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 51.9 / 262 ps, partition alone | 781.9 / 939.9 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
-| SLVT share of cells | <= 25% | 12.5% | 0% | own SLVT script, routed layouts |
-| Idle power / full load | <= 15% | 1.7% for the whole block (2.0 of 114.6 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.44% | 6.88% VDD, 7.25% VSS by sign-off, which draws each partition's current at one node (open, tool); 1.91% VDD, 2.28% VSS with it spread over the pins, f4dbaa0 layout (open) | sign-off ir; own IR script |
-| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,446 | 43,469 | sign-off size |
-| Utilization at floorplan / final | 52% | 52.0% / 55.2% | | own utilization script |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,651 M4.W.3 markers over the SRAM stand-ins' pins inside the partitions (open); LVS clean | sign-off |
-| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971, flush passes on the routed netlists of f4dbaa0; capture check fails with a random load (open) | own scan simulation |
-| Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 | 28 of 30 / 19 of 20 | sign-off mutants |
+| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 727.4 / 884.0 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
+| SLVT share of cells | <= 25% | 11.4% | 0% | own SLVT script, routed layouts |
+| Idle power / full load | <= 15% | 1.6% for the whole block (1.833 of 116.952 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
+| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.08% VDD, 1.48% VSS (passes); sign-off 6.89% / 7.26%, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
+| Slew and load | limits of the cells | pass | 23 pins over the slew limit at SS, worst 0.423 ns against 0.32 ns (open) | sign-off electrical |
+| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,469 | 43,311 | sign-off size |
+| Utilization at floorplan / final | 52% | 52.0% / 55.5% | | own utilization script |
+| Die area | 34,000 / 326,400 um2 | 33,997 | 326,303 | sign-off goals |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,439 M4.W.3 markers on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); LVS clean | sign-off |
+| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971; flush and the zeros and ones captures pass; the random capture has 281 pins behind gates with an unknown enable (open) | own scan simulation |
+| Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off mutants |
 
 ## Status
 
-The partition is signed off: its whole sign-off run ends in SIGNOFF PASS
-(28 checks passed). Its GDS and its LEF and Liberty views at SS, TT and FF are
-built by `make partition-views`.
+The partition is signed off: its whole sign-off run with `--record` ends in
+SIGNOFF PASS (28 checks passed), on the shallower clock tree, the link
+budgets of 550 ps with 25 fF loads and the views taken at the pin driver's
+edge (specification 6.1 and 8.2). Its GDS and its LEF and Liberty views at SS,
+TT and FF are built by `make partition-views`.
 
-The top is open. Its layout of commit `a7144f7` reaches GDS with no router
-violation, and its whole sign-off run passes 24 checks, LVS and routing among
-them. Open are setup at SS (-45.5 ps inside the east column), shift mode on
-the capture controller's scan_en synchronizer (-5.56 ns; the flow's fixed
-branch for it is laid out but not yet signed off), port skew (194 ps against
-50) and clock slew behind the useful-skew cells, slew on 414 repeater pins,
-7,651 M4.W.3 markers over the SRAM stand-ins' pins inside the partitions, and
-IR drop. For IR the sign-off check draws each partition's current at one node;
-the project's own check with that current spread over the pins
-(`flow/reports/ir_spread.py`) still reads 1.91% on VDD and 2.28% on VSS against
-1.8%, at the west column's rails. The run has no row in `runs/signoff.csv`,
-since none has passed. Through both levels the clock tree is 940 ps deep and
-782 ps wide against 600 and 100. A timing ECO stage (`make top-eco`) exists,
-but its detailed route does not close, so the hand-off stays on the routed
-stage. Stepping B has not been started.
+The top is open. Round E puts the partitions' root gates at the spine centre
+with a delay-matched branch to each partition pin, takes the useful-skew cells
+out, builds scan_en as a trunk, buffers every port and strengthens the column
+grid. Its layout routes with no router violation after a cut of the spine's M6
+in global routing. The whole sign-off run on it passes LVS, equivalence, gate
+simulation, mutants, grid, power, macros and the bench. Open are setup on the
+longest request links (-62.0 ps), hold on two scan chain heads in shift mode,
+23 slew pins, the IR figure of the sign-off command ('tool:' row, the own
+check passes), the M4.W.3 markers ('tool:' row, `runs/top-drc-m4w3.rst`)
+and the clock tree through both levels (727.4 ps skew, 884.0 ps insertion).
+The remaining checks of that run had not finished when these figures were
+written; `runs/top-signoff.txt` holds the lines that had. A timing ECO stage
+(`make top-eco`) exists, but its detailed route does not close, so the
+hand-off stays on the routed stage.
 
-The RTL is ready to freeze for the partition. At the top, the remaining
-misses lie in the clock tree and the links' physical design; no report of this
-pass calls for an RTL change, and the RTL is ready to freeze once the top's
-timing closes without one.
+Stepping B is specified (specification 10), the interface gives the outcome
+of every conflict on a bank in both revisions, the model takes the revision
+as a parameter, and the RTL change is a patch in `eco/`. The layout ECO, its
+bench runs and its sign-off are not started.
 
 Every sign-off miss stands with its figure in `signoff/pending`, and every
 miss of the project's own checks with its figure there too. The bench has no
