@@ -163,12 +163,14 @@ Check               a7144f7                                This layout
 slack, func setup   -45.5 ps at SS, 349 ends               -62.0 ps at SS, 69 ends
 slack, shift setup  -5.56 ns on scan_en                    passes
 slack, shift hold   -24.1 ps on 2 chain heads              -17.5 ps on 2 chain heads
+clocks, port skew   193.6 ps at SS                         91.0 ps at SS
+clocks, slew        137 ps at TT on 760 pins               passes
 electrical          414 slew pins, 2 loads, 239 ports      23 slew pins
 ir (tool)           6.88% / 7.25%                          6.89% / 7.26%
 drc (tool)          7,651 M4.W.3                           7,439 M4.W.3
 ==================  =====================================  =====================================
 
-Passing in both: LVS, equivalence, gate simulation, mutants (29 of 30 in the
+Passing in both: exceptions, constraints, SDC, LVS, equivalence, gate simulation, mutants (29 of 30 in the
 'all' draw), grid, power, macros, parasitics, corners, placement, bench and
 coverage.
 

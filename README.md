@@ -60,9 +60,10 @@ simulation, mutants, grid, power, macros and the bench. Open are setup on the
 longest request links (-62.0 ps), hold on two scan chain heads in shift mode,
 23 slew pins, the IR figure of the sign-off command ('tool:' row, the own
 check passes), the M4.W.3 markers ('tool:' row, `runs/top-drc-m4w3.rst`)
-and the clock tree through both levels (727.4 ps skew, 884.0 ps insertion).
-The remaining checks of that run had not finished when these figures were
-written; `runs/top-signoff.txt` holds the lines that had. A timing ECO stage
+the port registers' skew (91.0 ps against 50, from 193.6) and the clock
+tree through both levels (727.4 ps skew, 884.0 ps insertion).
+Its routing, levels, goals and record checks had not finished when these
+figures were written; `runs/top-signoff.txt` holds the lines that had. A timing ECO stage
 (`make top-eco`) exists, but its detailed route does not close, so the
 hand-off stays on the routed stage.
 
