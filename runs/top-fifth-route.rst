@@ -153,8 +153,10 @@ standard-cell power at TT with SPEF).
 9 Sign-off
 ==========
 
-The whole sign-off run with --record on this layout had not ended when the
-record was written; the lines that had are in top-signoff.txt. Against the
+The whole sign-off run with --record on this layout took 9,530 s and ended in
+SIGNOFF FAIL with 24 checks passed, slack, clocks, electrical, ir and drc
+open, and record failed on a stale pending row for the missing top figures,
+which the run then wrote to runs/signoff.csv. Against the
 a7144f7 run the open items changed as listed below.
 
 ==================  =====================================  =====================================
@@ -170,7 +172,7 @@ ir (tool)           6.88% / 7.25%                          6.89% / 7.26%
 drc (tool)          7,651 M4.W.3                           7,439 M4.W.3
 ==================  =====================================  =====================================
 
-Passing in both: exceptions, constraints, SDC, LVS, equivalence, gate simulation, mutants (29 of 30 in the
+Passing in both: routing, levels, goals (die area), exceptions, constraints, SDC, LVS, equivalence, gate simulation, mutants (29 of 30 in the
 'all' draw), grid, power, macros, parasitics, corners, placement, bench and
 coverage.
 

@@ -62,8 +62,10 @@ longest request links (-62.0 ps), hold on two scan chain heads in shift mode,
 check passes), the M4.W.3 markers ('tool:' row, `runs/top-drc-m4w3.rst`)
 the port registers' skew (91.0 ps against 50, from 193.6) and the clock
 tree through both levels (727.4 ps skew, 884.0 ps insertion).
-Its routing, levels, goals and record checks had not finished when these
-figures were written; `runs/top-signoff.txt` holds the lines that had. A timing ECO stage
+The run (with `--record`, figures in `runs/signoff.csv`) passes 24 checks,
+routing and the die-area goal among them; its record check failed only on a
+pending row for the then missing top figures, which is removed. Its verdict
+lines are in `runs/top-signoff.txt`. A timing ECO stage
 (`make top-eco`) exists, but its detailed route does not close, so the
 hand-off stays on the routed stage.
 
