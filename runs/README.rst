@@ -36,7 +36,7 @@ Round B, whole sign-off                top        sign-off         -45.5     -5.
 Shallow tree, link budgets             partition  sign-off         +65.7     0         +2.6      0         0        33,997       partition-signoff.txt
 Designed trunks, no spine cut          top        detailed route   +2.7      n/a       +7.0      0         140,519  326,303      top-fifth-route.rst
 Designed trunks, spine M6 cut          top        detailed route   -35.9     -0.29     +6.5      0         0        326,303      top-fifth-route.rst
-Designed trunks, whole sign-off        top        sign-off         -62.0     -1.18     -17.5     0         7,439    326,303      top-signoff.txt
+Designed trunks, whole sign-off        top        sign-off         -62.0     -1.18     -10.4     0         7,439    326,303      top-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
