@@ -277,10 +277,11 @@ set slew_margin     20
 set cap_margin      20
 
 # Test inputs: the synchronizer's own scan_en branch, and the delay cells
-# ahead of a chain's first top register, which must hold 110 ps at SS
+# ahead of a chain's first top register. Three cells left the latest
+# chain heads 17.5 ps short of hold in shift at SS.
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_step   60.0
-set scan_in_delays     3
+set scan_in_delays     5
 
 # The rest of scan_en runs on a trunk like the clock's, from a buffer at
 # the port up the middle gap and along the spine, with taps at the

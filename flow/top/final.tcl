@@ -36,12 +36,12 @@ check_placement -verbose
 # The database and DEF are written before extraction, which drops the
 # router's patches
 write_db      $build_dir/6_final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+write_def     $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/6_final.spef
 report_corners 6_final
 foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1 > $build_dir/reports/6_final_skew_$corner.rpt
