@@ -47,11 +47,11 @@ top_inputs_cts       := $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl
 top_inputs_route     := $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
 top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
 top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl
-top_inputs_gds       := $(TOP_DIR)/6_final.odb flow/partition/gds.py flow/reports/gds_vias.py
-top_inputs_picture   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture.tcl
-top_inputs_columns   := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
+top_inputs_gds       := $(TOP_DIR)/7_eco.odb flow/partition/gds.py flow/reports/gds_vias.py
+top_inputs_picture   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
+top_inputs_columns   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
                         flow/partition/picture_legend.tcl
-top_inputs_clock     := $(TOP_DIR)/6_final.odb flow/partition/picture_clock.tcl flow/partition/picture_legend.tcl
+top_inputs_clock     := $(TOP_DIR)/7_eco.odb flow/partition/picture_clock.tcl flow/partition/picture_legend.tcl
 
 # The partition's views are hashed with every stage but are not made from
 # here: the partition's own targets build them, and a missing view stops the
@@ -153,8 +153,8 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 
-# The timing ECO on the routed top. Its detailed route does not close yet
-# (runs/top-third-place.rst), so the GDS and sign-off take the final stage.
+# The repair ECO on the routed top writes the final DEF, netlist and SPEF
+# that the GDS, the pictures, sign-off and the own checks take
 top-eco: $(TOP_DIR)/7_eco.odb
 
 # ---------------------------------------------------------------------------
@@ -162,22 +162,79 @@ top-eco: $(TOP_DIR)/7_eco.odb
 # ---------------------------------------------------------------------------
 
 # The fakeram macros inside the partition have no layout in the kit
-$(TOP_DIR)/final.gds: $(TOP_STAMP)/gds.hash
-	rm -f $@
+# $(call top_gds,DEF,PARTITION_LEF,PARTITION_GDS,OUT)
+define top_gds
+	mkdir -p $(dir $(4))
+	rm -f $(4)
 	klayout -b -zz -r flow/partition/gds.py \
 	  -rd design=izoard \
-	  -rd def=$(TOP_DIR)/final.def \
+	  -rd def=$(1) \
 	  -rd tech=$(KLAYOUT_TECH) \
-	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF))" \
-	  -rd gds="$(abspath $(CELL_GDS) $(PARTITION_GDS))" \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(2))" \
+	  -rd gds="$(abspath $(CELL_GDS) $(3))" \
 	  -rd empty="$(MACRO_NAMES)" \
-	  -rd out=$@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
-	test -s $@
-	klayout -b -r flow/reports/gds_vias.py -rd design=izoard -rd def=$(TOP_DIR)/final.def -rd gds=$@ \
-	  > $(TOP_DIR)/gds_vias.log 2>&1 || { cat $(TOP_DIR)/gds_vias.log; rm -f $@; exit 1; }
+	  -rd out=$(4) > $(dir $(4))gds.log 2>&1 || { tail -20 $(dir $(4))gds.log; exit 1; }
+	test -s $(4)
+	klayout -b -r flow/reports/gds_vias.py -rd design=izoard -rd def=$(1) -rd gds=$(4) \
+	  > $(dir $(4))gds_vias.log 2>&1 || { cat $(dir $(4))gds_vias.log; rm -f $(4); exit 1; }
+endef
+
+$(TOP_DIR)/final.gds: $(TOP_STAMP)/gds.hash
+	$(call top_gds,$(TOP_DIR)/final.def,$(PARTITION_LEF),$(PARTITION_GDS),$@)
 
 .PHONY: top-gds
 top-gds: $(TOP_DIR)/final.gds
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the top: abstract and one timing view a corner
+# ---------------------------------------------------------------------------
+
+TOP_VIEWS := $(TOP_DIR)/views
+top_view_env = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) VIEW_DIR=$(TOP_VIEWS) \
+               PARTITION_VIEWS=$(PARTITION_VIEWS) THREADS=$(TOP_THREADS)
+
+$(TOP_VIEWS)/izoard.lef: $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/views.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(top_view_env) VIEW_CORNER=lef $(call top_pnr,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/abstract.log)
+
+$(TOP_VIEWS)/izoard_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/views.tcl $(PARTITION_VIEWS)/izoard_partition_%.lib $(TOP_SDCS)
+	mkdir -p $(TOP_VIEWS)
+	$(top_view_env) VIEW_CORNER=$* $(call top_pnr,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/timing_view_$*.log)
+
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/izoard,.lef _ss.lib _tt.lib _ff.lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
+
+# ---------------------------------------------------------------------------
+# Stepping B top: the base top's layout with stepping B's partition
+# ---------------------------------------------------------------------------
+
+# The top's netlist and layout stay the base's; only the partition's
+# layout in the GDS and its timing views change
+TOP_B_DIR             := build/eco-b/top
+TOP_B_VIEWS           := $(TOP_B_DIR)/views
+PARTITION_B_VIEWS     := build/eco-b/partition/views
+top_b_view_env = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) VIEW_DIR=$(TOP_B_VIEWS) \
+                 PARTITION_VIEWS=$(PARTITION_B_VIEWS) THREADS=$(TOP_THREADS)
+
+$(TOP_B_DIR)/final.gds: $(TOP_DIR)/7_eco.odb $(PARTITION_B_VIEWS)/izoard_partition.lef $(PARTITION_B_VIEWS)/izoard_partition.gds \
+                        flow/partition/gds.py flow/reports/gds_vias.py
+	$(call top_gds,$(TOP_DIR)/final.def,$(PARTITION_B_VIEWS)/izoard_partition.lef,$(PARTITION_B_VIEWS)/izoard_partition.gds,$@)
+
+$(TOP_B_VIEWS)/izoard.lef: $(TOP_VIEWS)/izoard.lef
+	mkdir -p $(TOP_B_VIEWS)
+	cp $< $@
+
+$(TOP_B_VIEWS)/izoard_%.lib: $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/views.tcl $(PARTITION_B_VIEWS)/izoard_partition_%.lib $(TOP_SDCS)
+	mkdir -p $(TOP_B_VIEWS)
+	$(top_b_view_env) VIEW_CORNER=$* $(call top_pnr,$(TOP_FLOW)/views.tcl,$(TOP_B_VIEWS)/timing_view_$*.log)
+
+TOP_B_VIEW_FILES := $(addprefix $(TOP_B_VIEWS)/izoard,.lef _ss.lib _tt.lib _ff.lib)
+
+.PHONY: top-b-gds top-b-views
+top-b-gds: $(TOP_B_DIR)/final.gds
+top-b-views: $(TOP_B_VIEW_FILES)
 
 # ---------------------------------------------------------------------------
 # Pictures: each stage's layout, and the final one small enough to keep
@@ -245,8 +302,8 @@ top-validate:
 top-early: $(TOP_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/izoard.toml --early $(TOP_DIR)/3_place.def --out $(TOP_DIR)/early
 
-top-signoff-timing: $(TOP_DIR)/6_final.odb
+top-signoff-timing: $(TOP_DIR)/7_eco.odb
 	$(SIGNOFF) run signoff/izoard.toml --only timing --out $(TOP_DIR)/signoff-timing
 
-top-signoff: $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.gds
+top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/final.gds
 	$(SIGNOFF) run signoff/izoard.toml --out $(TOP_DIR)/signoff
