@@ -335,6 +335,12 @@ Right, probe    Bank distinct-read queue, partition result queue
 Distinct        Bank insert queue, partition result queue
 ==============  ===========================================================
 
+A right-set read reserves two entries of the partition result queue and is
+granted only while at most 6 are reserved. A distinct-set read reserves one and
+is granted while at most 7 are. The Bloom stage passes a row into its bank's
+right-read queue only when the queue has room with the row that the stage holds
+counted in.
+
 The insert queue counts as full for a read when it holds INSERT_LIMIT entries,
 with the reads already granted counted in. INSERT_LIMIT is a parameter of the
 partition, 3 in this revision. Under this revision's fixed priority a queued
@@ -610,6 +616,12 @@ capture simulation traces every scanned register and clock gate of the routed
 netlists to the gate that clocks it, predicts its rises from the enables at
 the two rises, and fails on any difference.
 
+The table banks and Bloom filters are not scanned, and some clock gate enables
+follow their read data. Their contents must therefore be known before the
+first pattern: the tester applies rst_n in functional mode and waits until
+in_ready is high, which the clear sweep of section 2.4 sets once every word
+is cleared, before it raises scan_mode.
+
 7 Floorplan
 ===========
 
@@ -852,9 +864,11 @@ t+1    I2            Insert, right            R      0
 t+2    I2            Insert                   I2     0
 =====  ============  =======================  =====  ===============
 
-In the base revision I1 and I2 are granted at t and t+1 and R at t+2. A right
-read against two distinct-set reads D1 and D2 of the same bank is granted in
-the same way, between D1 and D2.
+In the base revision I1 and I2 are granted at t and t+1 and R at t+2. A
+flagged right-set read meets a distinct-set read only when an insert set its
+flag. It is never granted between two distinct-set reads D1 and D2 of its bank,
+since a right-set read is not eligible in the cycle in which D1 is granted
+while D2 is queued.
 
 10.3 Insert limit
 -----------------
@@ -871,7 +885,9 @@ its bank's insert queue empty. In stepping B a flagged right-set read can be
 granted with an insert queued, so the limit binds. A read that can insert is
 then not eligible while two inserts of its bank are in flight, for instance
 while the insert of one read is pushed to the queue and the next read of the
-bank is in the compare stage.
+bank is in the compare stage. The stepping B bench sees the limit hold reads in
+build only. In probe a distinct-set read is granted only with its bank's
+insert queue empty, so the limit does not bind there.
 
 10.4 Resulting bounds
 ---------------------
@@ -900,7 +916,11 @@ next cycle. In build the flag therefore never changes a grant. Forwarding
 still takes the youngest insert only from the pipeline's own write-stage
 register or from the queue entry pushed in the issue cycle, as in the base
 revision. With INSERT_LIMIT left at 3, a flagged read would meet a queued
-right-table insert in build and two inserts could wait in probe.
+right-table insert in build, as the stepping B bench shows at that limit. The
+reference model's walk lets a bank want a distinct-set read in any cycle,
+which the distinct queue's reservation rules out, so the walk also reaches
+probe states with two inserts waiting that the design never enters. Its bounds
+in the table above are therefore upper bounds.
 
 Row outcomes, counters and responses are the same in both revisions, since the
 outcome of a row depends only on the rows before it (section 2.2). Only the
