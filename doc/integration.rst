@@ -60,7 +60,11 @@ scan_in, scan_en, scan_out          3.0 ns in shift mode       South
 4 Test
 ======
 
-Scan is full mux-scan with chains that invert. A pattern is applied as follows.
+Scan is full mux-scan with chains that invert. The SRAM tables are not
+scanned, so the test starts with a functional reset: hold rst_n low for at
+least 4 cycles of clk_core with scan_mode low, release it and wait until
+in_ready is high, which marks the end of the table sweep. A pattern is then
+applied as follows.
 
 1. Set scan_mode high and keep it high for the whole test.
 2. Raise scan_en and shift with scan_clk.

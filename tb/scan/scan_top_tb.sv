@@ -11,6 +11,7 @@ module scan_top_tb;
   localparam int PARTITION_CHAINS = 10;
   localparam int SHIFT_HALF_NS    = 5;
   localparam int CAPTURE_CYCLES   = 16;
+  localparam int SWEEP_CYCLES     = 1000;
 
   logic              clk_core   = 1'b0;
   logic              scan_clock = 1'b0;
@@ -19,6 +20,7 @@ module scan_top_tb;
   logic              scan_en    = 1'b0;
   logic [CHAINS-1:0] scan_in    = '0;
   logic [CHAINS-1:0] scan_out;
+  logic              in_ready;
 
   izoard dut (
     .clk_core      (clk_core),
@@ -29,7 +31,7 @@ module scan_top_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .in_valid      (1'b0),
-    .in_ready      (),
+    .in_ready      (in_ready),
     .in_type       (2'd0),
     .in_lane_valid (4'd0),
     .in_key        (256'd0),
@@ -245,9 +247,17 @@ module scan_top_tb;
       read_chain_file(partition_chains, partition * PARTITION_CHAINS);
     end
 
-    // Functional reset, then shift mode
+    // Functional reset, then shift mode. The reset sweep must end first:
+    // it clears the tables, and an SRAM word that no sweep has written reads
+    // unknown into the clock gate enables at the capture.
     repeat (8) @(posedge clk_core);
     rst_n = 1'b1;
+    for (int cycle = 0; in_ready !== 1'b1; cycle++) begin
+      if (cycle == SWEEP_CYCLES) begin
+        $fatal(1, "scan: in_ready still low %0d cycles after reset", SWEEP_CYCLES);
+      end
+      @(posedge clk_core);
+    end
     repeat (8) @(posedge clk_core);
     scan_mode = 1'b1;
     scan_en   = 1'b1;
