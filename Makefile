@@ -11,6 +11,7 @@ include tools/scan_sim.mk
 include tools/reset_check.mk
 include tools/reports.mk
 include tools/ci.mk
+include tools/handoff.mk
 
 .DEFAULT_GOAL := test
 
@@ -25,7 +26,7 @@ RTL_TOP       := $(sort $(wildcard rtl/top/*.sv))
 # ---------------------------------------------------------------------------
 
 .PHONY: test
-test: lock model-test script-test lint bench partition-place place-checks floorplan-check equivalence early
+test: lock model-test script-test lint bench eco-b-ci partition-place place-checks floorplan-check equivalence early
 	@echo "make test: every step passed"
 
 .PHONY: lock

@@ -52,3 +52,11 @@ eco-b-bench: eco-b-tree
 	$(SIGNOFF) run signoff/izoard_b.toml --only $(ECO_B_BENCH_CHECKS) \
 	  --out $(ECO_B_DIR)/bench-top || status=1; \
 	exit $$status
+
+# Continuous integration: elaboration and the bench runs of both levels,
+# without coverage and mutants, which make eco-b-bench adds
+.PHONY: eco-b-ci
+eco-b-ci: eco-b-tree
+	$(MAKE) eco-b-lint
+	$(SIGNOFF) run signoff/izoard_partition_b.toml --only lock,design,bench --out $(ECO_B_DIR)/ci-partition
+	$(SIGNOFF) run signoff/izoard_b.toml --only lock,design,bench --out $(ECO_B_DIR)/ci-top
