@@ -11,22 +11,29 @@ Izoard-AJF Integration Notes
 
 Izoard-AJF is delivered as a hard macro of the top level ``izoard``, which holds
 eight copies of the hardened partition ``izoard_partition``. Both revisions are
-delivered, the base and stepping B. The views listed below are built by make
-from the repository and are not committed.
+delivered, the base and stepping B. ``make handoff`` builds the views of both
+levels and both revisions from the repository into ``build/handoff/base`` and
+``build/handoff/stepping_b``, one folder for each level. They are not
+committed. The files of one level are listed below.
 
-==========================  ===================================================
-View                        Content
-==========================  ===================================================
-GDS                         The top merged with the partition layouts
-LEF                         Abstract of the top, with pins and obstructions
-Liberty                     Timing views of the top at SS, TT and FF
-Netlist                     The routed netlist of each level
-SPEF                        Extracted parasitics of each level
-SDC                         Constraints of each mode (func, shift, capture)
-Reports                     Timing and static IR drop of each level
-==========================  ===================================================
+==================================  ===================================================
+File                                Content
+==================================  ===================================================
+NAME.odb                            Routed database
+NAME.gds                            Layout; the top is merged with the partition layouts
+NAME.lef                            Abstract with pins and obstructions
+NAME_ss.lib, _tt.lib, _ff.lib       Timing views, each written with one corner loaded
+NAME.v                              Routed netlist
+NAME_SS.spef, _TT.spef, _FF.spef    Parasitics as the sign-off run extracted them
+NAME_func.sdc, _shift.sdc,          Constraints of each mode, with the port budgets
+NAME_capture.sdc                    resolved to the registers' mean clock arrival
+reports/timing, reports/ir          Sign-off timing and static IR-drop reports
+reports/signoff.json                Verdict and figures of the sign-off run
+==================================  ===================================================
 
-The README states which of these are signed off.
+The stepping B top shares the base top's database, netlist and constraints.
+Its GDS merges the stepping B partition layout, and its timing views take the
+stepping B partition views. The README states which of these are signed off.
 
 2 Clocks and reset
 ==================
@@ -34,6 +41,30 @@ The README states which of these are signed off.
 clk_core runs at 1.0 GHz and is shared with the DFI side of the memory
 controllers. scan_clk runs at 100 MHz in scan shift only and is otherwise held
 low. There are no other clocks and no asynchronous clock crossings.
+
+The clock targets hold from the clk_core port to every register of both
+levels: skew at most 100 ps and insertion delay at most 600 ps at every
+corner. The specification (6.1) budgets 190 ps from the port to the partition
+root gates, 140 ps from the gates to the partition pins and 250 ps inside a
+partition. The project's clock tree script measures the arrival at every
+register of both levels. Its figures at SS on the round F layout of commit
+84e3f7d, which does not meet the targets yet, are listed below.
+
+===========================================  ==================  ==================
+Figure at SS                                 Target              Round F layout
+===========================================  ==================  ==================
+Top registers                                one window          96.4 to 742.3 ps
+Partition registers, all eight copies        one window          649.4 to 832.5 ps
+Skew, both levels                            100 ps              736.1 ps
+Insertion, both levels                       600 ps              892.2 ps
+===========================================  ==================  ==================
+
+The earliest top registers are the capture clock controller's, which take
+clk_core from the port. At FF the skew is 479.9 ps and the insertion 587.6 ps.
+
+The partition alone, with its own clock pin as the root, has 237 ps of
+insertion and 57.6 ps of skew at SS. Its timing views give the tree's shortest
+and longest paths over the slew at the pin.
 
 rst_n is asynchronous and active low, and must stay low for at least 4 cycles
 of a running clk_core in functional mode. After rst_n rises, every partition
@@ -121,3 +152,24 @@ edge, both between y = 152.0 and 251.9 um, around the spine's level. Clock,
 reset and scan ports stand on the south edge, with clk_core, rst_n and scan_clk
 on M5 at x = 401.436, 402.636 and 403.836 um, below the middle gap of the
 lower row.
+
+7 Stepping B
+============
+
+Stepping B changes only the partition's bank arbiters and its insert limit
+(specification 10). A right-set read that was refused in one cycle is granted
+in the next if it is requested again, and INSERT_LIMIT drops from 3 to 2. Rows,
+their outcomes, the counters and the responses are those of the base
+revision. Only the cycle of each macro access changes, and with it the order of
+emits and spills within a partition, which the interface leaves free. Latency
+(17 cycles) and the probe rate (4.00 rows per cycle) are unchanged in the
+bench.
+
+The change is a layout ECO on the routed base partition. It adds one flop per
+bank (eight per partition) and their logic, and keeps the partition's ports,
+pin shapes, pin order and outline, so the top's netlist, placement, routing and
+constraints are the base top's. The eight new flops join existing scan chains,
+so chain lengths grow by at most eight and stay within 1,000. Integration
+differs only in the partition layout inside the top's GDS and in the timing
+views.
+

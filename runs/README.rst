@@ -37,6 +37,11 @@ Shallow tree, link budgets             partition  sign-off         +65.7     0  
 Designed trunks, no spine cut          top        detailed route   +2.7      n/a       +7.0      0         140,519  326,303      top-fifth-route.rst
 Designed trunks, spine M6 cut          top        detailed route   -35.9     -0.29     +6.5      0         0        326,303      top-fifth-route.rst
 Designed trunks, whole sign-off        top        sign-off         -62.0     -1.18     -10.4     0         7,439    326,303      top-signoff.txt
+Base rebuilt on a new machine          partition  sign-off         +65.7     0         +2.6      0         0        33,997       partition-signoff.txt
+Round F, repair ECO                    top        ECO route        +27.5     0         +10.8     n/a       0        326,303      top-sixth-route.rst
+Round F, whole sign-off                top        sign-off         -19.6     -0.02     -8.9      0         7,439    326,303      top-signoff.txt
+Clock balance on routed wires          top        ECO placement    -130.1    -19.8     -160.0    n/a       n/a      326,303      top-sixth-route.rst
+Round F, second repair ECO             top        ECO route        -10.0     -0.01     +10.8     n/a       0        326,303      top-sixth-route.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts

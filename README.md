@@ -8,7 +8,7 @@ top level (`izoard`) holding eight copies of one hardened partition
 (`izoard_partition`), each with eight 256x128 table banks and a 256x64 Bloom
 filter, 72 SRAM macros in all.
 
-![Top of commit 99e5674, placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
+![Top of commit 84e3f7d (round F), placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
 
 Placement and clock tree pictures of both levels are in `runs/`
 (`top-placement.png`, `top-clock.png`, `partition-placement.png`,
@@ -17,62 +17,70 @@ Placement and clock tree pictures of both levels are in `runs/`
 ## Targets and results
 
 The partition's figures come from its whole sign-off run with `--record` on
-the layout built by commit `5b43123` with the bench of commit `c137b4b`
-(excerpts in `runs/partition-signoff.txt`, figures in `runs/signoff.csv`).
-The top's come from the round E layout built by commit `99e5674`
-(`runs/top-fifth-route.rst`), from its whole sign-off run on that layout
-(`runs/top-signoff.txt`) and from the project's own checks on the same
-netlists. Figures that rest on the typical-only SRAM views are estimates.
+the layout built by commit `5b43123` with the bench of commit `c137b4b`,
+repeated without `--record` on the same flow rebuilt on a new build machine
+with the same figures (`runs/partition-signoff.txt`, `runs/signoff.csv`). The
+top's come from the round F layout built by commit `84e3f7d`
+(`runs/top-sixth-route.rst`), from its whole sign-off run with `--record` on
+that layout (`runs/top-signoff.txt`) and from the project's own checks on the
+same netlists. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps | -62.0 ps, 69 ends on the request links into partitions 3 and 7 (open) | partition sign-off; top sign-off slack |
-| Hold slack at FF | >= 0 | +2.6 ps | func passes; shift -10.4 ps at FF and -17.5 ps at SS on 2 chain heads (open) | partition sign-off; top sign-off slack |
-| Setup and hold, flat across both levels | >= 0 | | func: -117.2 ps setup at SS, -31.0 ps hold at SS, -17.6 ps at FF; shift: +60.3 ps setup, -31.0 ps hold at SS (open) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps | -19.6 ps on 1 end, g_link[2] to partition 2's req_hash[44] (open) | partition sign-off; top sign-off slack |
+| Hold slack at FF | >= 0 | +2.6 ps | func passes; shift -8.9 ps at FF and -9.6 ps at SS on 1 chain head (open) | partition sign-off; top sign-off slack |
+| Setup and hold, flat across both levels | >= 0 | | func: -80.5 ps setup at SS, -27.4 ps hold at SS, +5.9 ps at FF; shift: +67.4 ps setup, -28.7 ps hold at SS, -14.2 ps at FF (open) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 727.4 / 884.0 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
+| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 736.1 / 892.2 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
+| Port registers' clock skew | <= 50 ps | 34.2 ps | 92.1 ps at SS, 618 of 1,399 registers over (open) | sign-off clocks |
 | SLVT share of cells | <= 25% | 11.4% | 0% | own SLVT script, routed layouts |
-| Idle power / full load | <= 15% | 1.6% for the whole block (1.833 of 116.952 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.08% VDD, 1.48% VSS (passes); sign-off 6.89% / 7.26%, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
-| Slew and load | limits of the cells | pass | 23 pins over the slew limit at SS, worst 0.423 ns against 0.32 ns (open) | sign-off electrical |
-| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,469 | 43,311 | sign-off size |
+| Idle power / full load | <= 15% | 1.6% for the whole block (1.853 of 117.377 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
+| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.05% VDD, 1.48% VSS (passes); sign-off 6.88% / 7.26%, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
+| Slew and load | limits of the cells | pass | 2 pins over the slew limit at SS, worst 0.329 ns against 0.32 ns (open) | sign-off electrical |
+| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,457 | 43,303 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.5% | | own utilization script |
 | Die area | 34,000 / 326,400 um2 | 33,997 | 326,303 | sign-off goals |
 | Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,439 M4.W.3 markers on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); LVS clean | sign-off |
-| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971; flush and the zeros and ones captures pass; the random capture has 281 pins behind gates with an unknown enable (open) | own scan simulation |
+| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971; flush and all three captures pass | own scan simulation |
 | Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off mutants |
 
 ## Status
 
 The partition is signed off: its whole sign-off run with `--record` ends in
-SIGNOFF PASS (28 checks passed), on the shallower clock tree, the link
-budgets of 550 ps with 25 fF loads and the views taken at the pin driver's
-edge (specification 6.1 and 8.2). Its GDS and its LEF and Liberty views at SS,
+SIGNOFF PASS, and the same flow rebuilt on a new build machine passes again
+with the same figures (29 checks). Its GDS and its LEF and Liberty views at SS,
 TT and FF are built by `make partition-views`.
 
-The top is open. Round E puts the partitions' root gates at the spine centre
-with a delay-matched branch to each partition pin, takes the useful-skew cells
-out, builds scan_en as a trunk, buffers every port and strengthens the column
-grid. Its layout routes with no router violation after a cut of the spine's M6
-in global routing. The whole sign-off run on it passes LVS, equivalence, gate
-simulation, mutants, grid, power, macros and the bench. Open are setup on the
-longest request links (-62.0 ps), hold on two scan chain heads in shift mode,
-23 slew pins, the IR figure of the sign-off command ('tool:' row, the own
-check passes), the M4.W.3 markers ('tool:' row, `runs/top-drc-m4w3.rst`)
-the port registers' skew (91.0 ps against 50, from 193.6) and the clock
-tree through both levels (727.4 ps skew, 884.0 ps insertion).
-The run (with `--record`, figures in `runs/signoff.csv`) passes 24 checks,
-routing and the die-area goal among them; its record check failed only on a
-pending row for the then missing top figures, which is removed. Its verdict
-lines are in `runs/top-signoff.txt`. A timing ECO stage
-(`make top-eco`) exists, but its detailed route does not close, so the
-hand-off stays on the routed stage.
+The top is open. Round F adds a repair stage on the routed top, which reads
+the routed extraction, repairs slew, setup and hold there and routes the
+changed nets again, and puts five delay cells ahead of each top chain head.
+Its whole sign-off run with `--record` ends in SIGNOFF OPEN: 24 checks pass,
+LVS, equivalence, gate simulation, mutants, grid, power, macros, routing and
+the bench among them, and every failing item stands on the pending list.
+Open are setup on one request link (-19.6 ps), shift hold on one chain head
+(-9.6 ps), two slew pins, the port registers' skew (92.1 ps against 50), the
+IR figure of the sign-off command and the M4.W.3 markers (both 'tool:' rows,
+which the installed version 1.6d gives unchanged; the own IR check passes and
+`runs/top-drc-m4w3.rst` holds the markers' cause), and the clock tree through
+both levels (736.1 ps skew, 892.2 ps insertion), which also leaves flat
+timing open. A second repair round with wider margins and one more delay cell
+at each chain head is recorded in `runs/top-sixth-route.rst`.
 
 Stepping B is specified (specification 10), the interface gives the outcome
 of every conflict on a bank in both revisions, the model takes the revision
-as a parameter, and the RTL change is a patch in `eco/`. The layout ECO, its
-bench runs and its sign-off are not started.
+as a parameter, and the RTL and bench changes are patches in `eco/`.
+`make eco-b-bench` runs bench, coverage and mutants of both B
+configurations: the partition's bench checks the cycle of every result
+against a cycle model of the arbiters, and catches 27 of 30 partition mutants,
+the top 28 of 30, with 100% coverage, a latency of 17 cycles and 4.00 rows
+per cycle. The layout ECO on the routed base partition, the stepping B
+views and the sign-off of the stepping B layouts at both levels are not yet
+landed.
+
+`make handoff` collects the hand-off views of both revisions at both levels
+(integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF per corner, constraints per mode and the sign-off reports.
 
 Every sign-off miss stands with its figure in `signoff/pending`, and every
 miss of the project's own checks with its figure there too. The bench has no
