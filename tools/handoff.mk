@@ -7,9 +7,9 @@ MODES       := func shift capture
 
 # Per-mode constraints, resolved by the timer on the routed database
 # $(call handoff_sdc,DB,SPEF,LIBS,SDC,MODE,OUT)
-handoff_sdc = mkdir -p $(dir $(6)) && \
+handoff_sdc = mkdir -p $(dir $(6)) $(HANDOFF_DIR)/logs && \
   HANDOFF_DB=$(1) HANDOFF_SPEF=$(2) HANDOFF_LIBS="$(3)" HANDOFF_SDC=$(4) HANDOFF_MODE=$(5) HANDOFF_OUT=$(6) \
-  $(PNR) -exit -no_splash -no_init -threads 1 -log $(6).log flow/handoff/mode_sdc.tcl
+  $(PNR) -exit -no_splash -no_init -threads 1 -log $(HANDOFF_DIR)/logs/$(notdir $(6)).log flow/handoff/mode_sdc.tcl > /dev/null
 
 top_handoff_libs = $(call cell_libs,SS,LVT)
 
