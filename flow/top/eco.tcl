@@ -8,14 +8,20 @@ source flow/top/config.tcl
 # ECO settings
 # ---------------------------------------------------------------------------
 
-# Sign-off read the round E layout's setup 26 ps worse than this flow's own
-# extraction, and its slew 0.1 ns over on 23 long wires that the margins of
-# placement had passed, so both are repaired here on the routed wires with
-# margins that cover that gap.
-set eco_setup_margin 30
+# Sign-off read the round F layout's worst request link 47 ps worse than
+# this flow's own extraction, and two slew pins of the repaired nets 9 ps
+# over, so both are repaired here on the routed wires with margins that
+# cover that gap.
+set eco_setup_margin 50
 set eco_hold_margin  5
-set eco_slew_margin  15
+set eco_slew_margin  20
 set eco_cap_margin   15
+
+# The func constraints cut the scan inputs, so their hold is mended here by
+# one more delay cell at each chain head that a scan input reaches through
+# buffers and the delay cells of placement: one head missed shift hold by
+# 9.6 ps at SS
+set eco_scan_in_delays 1
 
 read_db $build_dir/6_final.odb
 read_timing_views {slow fast}
@@ -60,7 +66,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The route stage's capacities, the spine's M6 cut included: without them
+# the rerouted links crowded the spine's M6 and the detailed route stopped
+# at 68,841 violations
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set dbu   [$block getDbUnitsPerMicron]
+set boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set spine_low  [expr {[tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMax] < $middle ? [$box yMax] : [continue]}}]] / double($dbu)}]
+set spine_high [expr {[tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] > $middle ? [$box yMin] : [continue]}}]] / double($dbu)}]
+set row_west   [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu)}]
+set row_east   [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}]
+set_global_routing_region_adjustment [list $row_west $spine_low $row_east $spine_high] \
+  -layer M6 -adjustment $spine_m6_adjustment
+
 global_route -start_incremental
+
+# Chain heads behind the scan inputs
+set heads {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend heads "[$inst getName]/SI"
+      }
+    }
+  }
+}
+foreach head $heads {
+  set pin [get_pins [get_full_name [get_cells [lindex [split $head /] 0]]]/SI]
+  for {set step 0} {$step < $eco_scan_in_delays} {incr step} {
+    set_dont_touch [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name scan_in_delay -net_name scan_in_delay]
+  }
+}
+utl::info FLW 63 "eco: [expr {[llength $heads] * $eco_scan_in_delays}] delay cells added ahead of [llength $heads] chain heads"
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 
