@@ -42,6 +42,7 @@ Round F, repair ECO                    top        ECO route        +27.5     0  
 Round F, whole sign-off                top        sign-off         -19.6     -0.02     -8.9      0         7,439    326,303      top-signoff.txt
 Clock balance on routed wires          top        ECO placement    -130.1    -19.8     -160.0    n/a       n/a      326,303      top-sixth-route.rst
 Round F, second repair ECO             top        ECO route        -10.0     -0.01     +10.8     n/a       0        326,303      top-sixth-route.rst
+Second repair ECO, sign-off timing     top        sign-off         -25.5     -0.04     pass      n/a       n/a      326,303      top-sixth-route.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts

@@ -157,7 +157,19 @@ route stage's capacities with the spine's M6 cut applied again before the
 incremental route) routed clean after the router's first start stopped at
 68,841 violations without the capacities. The flow's timer gives -10.0 ps
 setup on one result link into the east merge queues, +10.8 ps hold and one
-slew pin at 0.328 ns. Its timing run in sign-off is listed in the run table.
+slew pin at 0.328 ns. Sign-off's slack and electrical checks on it (a run with
+--only, 4 jobs) pass every hold item, shift included, and leave setup at
+-25.5 ps on 3 ends (g_link[2] to partition 2's req_hash[44] again) and one
+slew pin at 0.332 ns. This second round is the committed repair stage; its
+clocks check and the rest of a whole run had not ended when this record was
+written.
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 19 items passed, 2636 s
+           fail slew/func/SS: 1 pins over; worst rebuffer2680/A 0.3315 ns (at most 0.32)
+   OPEN  slack        52 of 54 items passed, 2640 s
+           fail setup/func/SS: -0.025503 ns (at least 0), g_link[2].u_request_link.hash_n[44]$_DFFE_PP_/QN to u_partition_2/req_hash[44]; 3 of 40654 endpoints miss, by 0.04127 ns in all
 
 7 Next
 ======

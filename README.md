@@ -64,8 +64,12 @@ IR figure of the sign-off command and the M4.W.3 markers (both 'tool:' rows,
 which the installed version 1.6d gives unchanged; the own IR check passes and
 `runs/top-drc-m4w3.rst` holds the markers' cause), and the clock tree through
 both levels (736.1 ps skew, 892.2 ps insertion), which also leaves flat
-timing open. A second repair round with wider margins and one more delay cell
-at each chain head is recorded in `runs/top-sixth-route.rst`.
+timing open. The committed repair stage is a second round with wider margins,
+the route stage's capacities and one more delay cell at each top chain head.
+On a copy of the round F layout, sign-off's slack and electrical checks pass
+every hold item with it, shift included, and leave setup at -25.5 ps on 3
+ends and one slew pin (`runs/top-sixth-route.rst`); no whole run has been
+made on it yet.
 
 Stepping B is specified (specification 10), the interface gives the outcome
 of every conflict on a bank in both revisions, the model takes the revision
@@ -93,11 +97,14 @@ The test command, which CI runs from `.ci/run`, is
     make test
 
 It runs the lock comparison, the model and script tests, elaboration at NB =
-6, 8 and 10, the bench with coverage and mutants, the partition through
-placement with its constraint, macro, supply, floorplan and scan checks,
-equivalence of the placed partition with the RTL, and early sign-off of both
-levels. `make signoff` rebuilds both levels from RTL to GDS and runs the
-sign-off command and the project's own checks. Results go to `build/`.
+6, 8 and 10, the bench with coverage and mutants, elaboration and the bench
+runs of stepping B at both levels, the partition through placement with its
+constraint, macro, supply, floorplan and scan checks, equivalence of the
+placed partition with the RTL, and early sign-off of both levels. `make
+signoff` rebuilds both levels from RTL to GDS and runs the sign-off command
+and the project's own checks, `make eco-b-bench` runs bench, coverage and
+mutants of stepping B, and `make handoff` collects the hand-off views of both
+revisions. Results go to `build/`.
 
 The tools needed are the installed `signoff` command, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools named in
