@@ -160,9 +160,9 @@ setup on one result link into the east merge queues, +10.8 ps hold and one
 slew pin at 0.328 ns. Sign-off's slack and electrical checks on it (a run with
 --only, 4 jobs) pass every hold item, shift included, and leave setup at
 -25.5 ps on 3 ends (g_link[2] to partition 2's req_hash[44] again) and one
-slew pin at 0.332 ns. This second round is the committed repair stage; its
-clocks check and the rest of a whole run had not ended when this record was
-written.
+slew pin at 0.332 ns, and its clocks check reads the port registers' skew at
+89.3 ps at SS (613 of 1,399 over). This second round is the committed repair
+stage; no whole run has been made on it.
 
 .. code-block:: text
 
@@ -170,6 +170,8 @@ written.
            fail slew/func/SS: 1 pins over; worst rebuffer2680/A 0.3315 ns (at most 0.32)
    OPEN  slack        52 of 54 items passed, 2640 s
            fail setup/func/SS: -0.025503 ns (at least 0), g_link[2].u_request_link.hash_n[44]$_DFFE_PP_/QN to u_partition_2/req_hash[44]; 3 of 40654 endpoints miss, by 0.04127 ns in all
+   OPEN  clocks       9 of 15 items passed, 6862 s
+           fail port_skew/func/SS/clk_core: 0.089339 ns (at most 0.05), u_counters.index[1]$_DFFE_PP_/CLK at 0.6185, mean 0.7078; 613 of 1399 port registers over
 
 7 Next
 ======
