@@ -12,6 +12,7 @@ include tools/reset_check.mk
 include tools/reports.mk
 include tools/ci.mk
 include tools/handoff.mk
+include tools/eco_b.mk
 
 .DEFAULT_GOAL := test
 
