@@ -78,9 +78,12 @@ as a parameter, and the RTL and bench changes are patches in `eco/`.
 configurations: the partition's bench checks the cycle of every result
 against a cycle model of the arbiters, and catches 27 of 30 partition mutants,
 the top 28 of 30, with 100% coverage, a latency of 17 cycles and 4.00 rows
-per cycle. The layout ECO on the routed base partition, the stepping B
-views and the sign-off of the stepping B layouts at both levels are not yet
-landed.
+per cycle. The layout ECO on the routed base partition (`make eco-b-final`,
+`runs/eco-b-partition.rst`) adds a 345-cell patch, routes clean, is proved
+equivalent to the patched RTL and flushes its chains; sign-off's timing,
+layout and frozen checks pass on it (setup +2.3 ps, hold +1.8 ps), but 548
+cells are added or moved against the goal of 400 (open). The whole stepping B
+sign-off runs of both levels and the release run are not made.
 
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
