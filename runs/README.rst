@@ -43,7 +43,7 @@ Round F, whole sign-off                top        sign-off         -19.6     -0.
 Clock balance on routed wires          top        ECO placement    -130.1    -19.8     -160.0    n/a       n/a      326,303      top-sixth-route.rst
 Round F, second repair ECO             top        ECO route        -10.0     -0.01     +10.8     n/a       0        326,303      top-sixth-route.rst
 Second repair ECO, sign-off timing     top        sign-off         -25.5     -0.04     pass      n/a       n/a      326,303      top-sixth-route.rst
-Stepping B ECO, sign-off subset       partition  sign-off         +2.3      0         +1.8      n/a       0        33,997       eco-b-partition.rst
+Stepping B ECO, sign-off subset        partition  sign-off         +2.3      0         +1.8      n/a       0        33,997       eco-b-partition.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
