@@ -246,3 +246,11 @@ eco-b-scan: $(ECO_B_PARTITION)/final.odb
 	$(MAKE) scan-sim-partition SCAN_SIM_DIR=$(ECO_B_DIR)/scan \
 	  SCAN_PARTITION_NETLIST=$(ECO_B_PARTITION)/final.v \
 	  SCAN_PARTITION_CHAINS=$(ECO_B_PARTITION)/scan_chains.txt
+
+# ---------------------------------------------------------------------------
+# Sign-off of the stepping B partition
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-b-signoff
+eco-b-signoff: eco-b-tree $(ECO_B_PARTITION)/final.odb $(ECO_B_PARTITION)/final.gds
+	$(SIGNOFF) run signoff/izoard_partition_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_B_PARTITION)/signoff

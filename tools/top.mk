@@ -46,7 +46,9 @@ top_inputs_place     := $(TOP_DIR)/2_power.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)
 top_inputs_cts       := $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl
 top_inputs_route     := $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
 top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
-top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl
+top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl tools/hooks/repair_effort.tcl
+top_inputs_fix       := $(TOP_DIR)/7_1_repair.odb $(TOP_DIR)/repair/final.spef $(TOP_FLOW)/fix.tcl \
+                        tools/hooks/repair_effort.tcl
 top_inputs_gds       := $(TOP_DIR)/7_eco.odb flow/partition/gds.py flow/reports/gds_vias.py
 top_inputs_picture   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
 top_inputs_columns   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
@@ -58,7 +60,7 @@ top_inputs_clock     := $(TOP_DIR)/7_eco.odb flow/partition/picture_clock.tcl fl
 # stamp
 top_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 
-TOP_LAYOUT_STAGES := floorplan power place cts route final eco
+TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix
 
 $(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
 	@$(call content_stamp,$@,$(top_inputs_synth) $(PARTITION_LIB),\
@@ -133,12 +135,18 @@ top_db_place     := 3_place
 top_db_cts       := 4_cts
 top_db_route     := 5_route
 top_db_final     := 6_final
-top_db_eco       := 7_eco
+top_db_eco       := 7_1_repair
+top_db_fix       := 7_eco
+
+# The repair ECO and the last repair also read the router's repair
+# settings, and the last repair sign-off's parasitics of the repaired layout
+top_env_eco := REPAIR_HOOKS=tools/hooks/repair_effort.tcl
+top_env_fix := REPAIR_HOOKS=tools/hooks/repair_effort.tcl FIX_SPEF=$(TOP_DIR)/repair/final.spef
 
 $(foreach stage,$(TOP_LAYOUT_STAGES),\
   $(eval $(TOP_DIR)/$(top_db_$(stage)).odb: $(TOP_STAMP)/$(stage).hash ; \
     mkdir -p $(TOP_DIR)/reports && \
-    $(top_env) $$(call top_pnr,$(TOP_FLOW)/$(stage).tcl,$(TOP_DIR)/$(top_db_$(stage)).log)))
+    $(top_env) $(top_env_$(stage)) $$(call top_pnr,$(TOP_FLOW)/$(stage).tcl,$(TOP_DIR)/$(top_db_$(stage)).log)))
 
 $(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/timing.tcl
 	mkdir -p $(TOP_DIR)/reports
@@ -153,8 +161,18 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 
-# The repair ECO on the routed top writes the final DEF, netlist and SPEF
-# that the GDS, the pictures, sign-off and the own checks take
+# The repair ECO on the routed top, OpenROAD's extraction of its layout,
+# and the last repair on that, which writes the final DEF, netlist and SPEF
+# that the GDS, the pictures, sign-off and the own checks take. OpenROAD
+# reads the DEF, since it cannot read the router's database.
+$(TOP_DIR)/repair/final.spef: $(TOP_DIR)/7_1_repair.odb $(TOP_FLOW)/extract.tcl
+	rm -f $@
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) EXTRACT_LEFS="$(SC_LEF) $(PARTITION_LEF)" \
+	EXTRACT_DEF=$(TOP_DIR)/repair/final.def EXTRACT_SPEF=$@ \
+	taskset -c $(TOP_CPUS) $(OPENROAD) -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	  -log $(TOP_DIR)/repair/extract.log $(TOP_FLOW)/extract.tcl
+	test -s $@
+
 top-eco: $(TOP_DIR)/7_eco.odb
 
 # ---------------------------------------------------------------------------
@@ -236,6 +254,12 @@ TOP_B_VIEW_FILES := $(addprefix $(TOP_B_VIEWS)/izoard,.lef _ss.lib _tt.lib _ff.l
 top-b-gds: $(TOP_B_DIR)/final.gds
 top-b-views: $(TOP_B_VIEW_FILES)
 
+# Sign-off of the stepping B top: the base top's layout, the stepping B
+# partition's views and GDS, the patched sources and benches
+.PHONY: top-b-signoff
+top-b-signoff: eco-b-tree $(TOP_DIR)/7_eco.odb $(TOP_B_DIR)/final.gds $(ECO_B_VIEW_FILES)
+	$(SIGNOFF) run signoff/izoard_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_B_DIR)/signoff
+
 # ---------------------------------------------------------------------------
 # Pictures: each stage's layout, and the final one small enough to keep
 # ---------------------------------------------------------------------------
@@ -306,4 +330,4 @@ top-signoff-timing: $(TOP_DIR)/7_eco.odb
 	$(SIGNOFF) run signoff/izoard.toml --only timing --out $(TOP_DIR)/signoff-timing
 
 top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/final.gds
-	$(SIGNOFF) run signoff/izoard.toml --out $(TOP_DIR)/signoff
+	$(SIGNOFF) run signoff/izoard.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_DIR)/signoff
