@@ -83,7 +83,15 @@ top-early-synth:
 
 # Both levels from RTL to GDS, the sign-off command on each, then the
 # project's own checks. Every step runs, and the target fails if any failed.
-SIGNOFF_STEPS := partition-signoff top-signoff scan-sim reset-check reports
+# Stepping B follows the base at both levels: the partition ECO with its own
+# checks, then the base top with the stepping B partition. Every whole run
+# writes its figures to runs/signoff.csv; make release applies the release
+# bars as well.
+SIGNOFF_STEPS := partition-signoff top-signoff \
+                 eco-b-signoff eco-b-checks eco-b-equivalence eco-b-scan top-b-signoff \
+                 scan-sim reset-check reports
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS  ?= 8
 
 .PHONY: signoff
 signoff:
@@ -92,6 +100,10 @@ signoff:
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
 
 .PHONY: views
 views: partition-views top-gds

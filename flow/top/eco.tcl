@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco.tcl  Repair ECO on the routed top, final files
+# eco.tcl  Repair ECO on the routed top
 # ===========================================================================
 
 source flow/top/config.tcl
@@ -9,10 +9,13 @@ source flow/top/config.tcl
 # ---------------------------------------------------------------------------
 
 # Sign-off read the round F layout's worst request link 47 ps worse than
-# this flow's own extraction, and two slew pins of the repaired nets 9 ps
-# over, so both are repaired here on the routed wires with margins that
-# cover that gap.
-set eco_setup_margin 50
+# this flow's own extraction, and the round 2 layout's 44 ps worse, with one
+# slew pin of the repaired nets 11.5 ps over. On the same layout the flow's
+# timer gives sign-off's figure when it reads sign-off's parasitics: those
+# put 34 ps more on the west clock trunk's long wire and make the links'
+# long nets slower. Both are repaired here on the routed wires with margins
+# that cover that gap.
+set eco_setup_margin 60
 set eco_hold_margin  5
 set eco_slew_margin  20
 set eco_cap_margin   15
@@ -23,7 +26,17 @@ set eco_cap_margin   15
 # 9.6 ps at SS
 set eco_scan_in_delays 1
 
+# Sign-off holds the registers on port paths within 50 ps of the mean clock
+# arrival of all registers at every corner. The output registers and the
+# merge queues' ready inputs in the east column came 70 to 90 ps early on
+# the round F layout, so their leaves get delay cells up to this far below
+# the mean, and leaves more than the window below it are moved.
+set eco_port_window 30
+set eco_port_aim    10
+set clock_edge_strong BUFx12_ASAP7_75t_L
+
 read_db $build_dir/6_final.odb
+source $::env(REPAIR_HOOKS)
 read_timing_views {slow fast}
 read_constraints 1
 apply_routing_layers
@@ -111,8 +124,107 @@ foreach head $heads {
 }
 utl::info FLW 63 "eco: [expr {[llength $heads] * $eco_scan_in_delays}] delay cells added ahead of [llength $heads] chain heads"
 
+# ---------------------------------------------------------------------------
+# Port registers' clock
+# ---------------------------------------------------------------------------
+
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Registers that a functional data port reaches or that drive one; the scan
+# ports and the reset, which have their own modes and synchronizer, aside
+proc port_clock_pins {} {
+  set pins [dict create]
+  set found {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name eq "clk_core" || $name eq "rst_n" || [string match scan_* $name]} continue
+    lappend found {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  foreach port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    lappend found {*}[get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $found {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![string match {*DFF*} [[$inst getMaster] getName]] && \
+        ![string match {SDF*} [[$inst getMaster] getName]]} continue
+    dict set pins [$inst getName]/CLK 1
+  }
+  return [dict keys $pins]
+}
+
+set all_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [clock_arrival $pin]
+  if {$arrival ne "" && $arrival > 0} {
+    lappend all_clock_pins $arrival
+  }
+}
+set clock_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$all_clock_pins]] / [llength $all_clock_pins]}]
+set port_pins [port_clock_pins]
+
+# Early port registers by the net that clocks them
+set early [dict create]
+foreach name $port_pins {
+  set pin [get_pins $name]
+  set arrival [clock_arrival $pin]
+  if {$arrival >= $clock_mean - $eco_port_window} continue
+  dict lappend early [get_full_name [get_nets -of_objects $pin]] [list $name $arrival]
+}
+set port_delay_cells 0
+dict for {net members} $early {
+  set loads [lmap member $members {get_pins [lindex $member 0]}]
+  set first [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+  set need  [expr {$clock_mean - $eco_port_aim - $first}]
+  # A buffer drives the moved registers, with delay cells ahead of it
+  set edge_cell [expr {[llength $loads] > 12 ? $clock_edge_strong : $edge_buffer}]
+  set driver [insert_buffer -buffer_cell $edge_cell -load_pins $loads \
+                -buffer_name port_clock_edge -net_name port_clock_edge]
+  set chain [list $driver]
+  set need [expr {$need - $edge_delay}]
+  set input [get_pins [$driver getName]/A]
+  foreach {cell delay} $delay_cells {
+    while {$need >= $delay - 5} {
+      set cell_inst [insert_buffer -buffer_cell $cell -load_pins $input \
+                       -buffer_name port_clock_delay -net_name port_clock_delay]
+      lappend chain $cell_inst
+      set input [get_pins [$cell_inst getName]/A]
+      set need [expr {$need - $delay}]
+      incr port_delay_cells
+    }
+  }
+  incr port_delay_cells
+  # Kept as built: the repairs below leave the moved leaves alone
+  foreach inst $chain {
+    set_dont_touch $inst
+  }
+}
+set left 0
+foreach name $port_pins {
+  if {[clock_arrival [get_pins $name]] < $clock_mean - $eco_port_window - 10} {
+    incr left
+  }
+}
+utl::info FLW 64 [format "eco: %d port registers, mean clock arrival %.1f ps, %d leaves moved with %d cells, %d registers still over %.0f ps early" \
+  [llength $port_pins] $clock_mean [dict size $early] $port_delay_cells $left [expr {$eco_port_window + 10}]]
+
+# ---------------------------------------------------------------------------
+# Slew, setup and hold
+# ---------------------------------------------------------------------------
+
+eco_repair_effort
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# Setup by sizing alone: cells stay where they are routed, and no buffer
+# adds wires to the spine, whose M6 the round 3 trials with buffering and
+# moves overfilled (the detailed route stopped at 77,000 to 99,000
+# violations)
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap \
+  -skip_buffering -skip_cell_moves -skip_gate_cloning
+# Nets that the setup repair loaded anew are held to the slew limit too: one
+# such input was 11.5 ps over at SS in the round 2 layout
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Hold is mended with a small margin: at the flow's 10 ps on an earlier
 # round the repair put 8,055 delay cells into the routed layout, and its
@@ -158,18 +270,9 @@ check_placement -verbose
 # Results
 # ---------------------------------------------------------------------------
 
-write_db      $build_dir/7_eco.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
-
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-report_corners 7_eco
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/7_eco_drv.rpt
-foreach corner {slow fast} {
-  report_clock_skew -corner $corner -digits 1 > $build_dir/reports/7_eco_skew_$corner.rpt
-  report_clock_latency -corner $corner -digits 1 -include_internal_latency \
-    > $build_dir/reports/7_eco_latency_$corner.rpt
-}
-report_wire_length -detailed_route -summary > $build_dir/reports/7_eco_wires.rpt
+# The repaired layout, and a folder that holds it as the sign-off command
+# reads a layout, for its parasitics that the last repair stage takes
+write_db $build_dir/7_1_repair.odb
+file mkdir $build_dir/repair
+write_def     $build_dir/repair/final.def
+write_verilog $build_dir/repair/final.v
