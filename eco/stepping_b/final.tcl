@@ -31,11 +31,16 @@ utl::info FLW 801 [format "eco: patched setup slack %.1f ps, hold slack %.1f ps"
 
 # Unlike the base ECO stage, hold is repaired to a small margin only: the
 # base meets hold with less than the base margin at many ends, and padding
-# them all would add far more cells than the patch. Setup repair sizes and
-# rebuilds cells but adds no buffers, which took some 400 cells on the
-# patched address paths; the cells that it leaves alone are held in place
-# while the changed ones are legalized.
+# them all would add far more cells than the patch. Setup repair first sizes
+# and rebuilds cells without buffers. Only the ends that still miss then get
+# buffers, since each buffer counts against the specification's limit on
+# the ECO. The cells that the repair leaves alone are held in place while
+# the changed ones are legalized.
 set eco_hold_margin 5
+
+# The repair times the changed nets on estimates, which came out some 5 ps
+# kinder than the extraction of their routes
+set eco_setup_margin 10
 
 proc pin_places {} {
   set places [dict create]
@@ -51,7 +56,7 @@ proc pin_places {} {
   return $places
 }
 
-if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
   remove_fillers
   set before [pin_places]
   set places [dict create]
@@ -62,8 +67,11 @@ if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
   }
 
   global_route -start_incremental
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffering
+  if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+  }
+  if {[sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning
   }
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   report_corners eco_b_repaired
