@@ -44,6 +44,12 @@ Clock balance on routed wires          top        ECO placement    -130.1    -19
 Round F, second repair ECO             top        ECO route        -10.0     -0.01     +10.8     n/a       0        326,303      top-sixth-route.rst
 Second repair ECO, sign-off timing     top        sign-off         -25.5     -0.04     pass      n/a       n/a      326,303      top-sixth-route.rst
 Stepping B ECO, sign-off subset        partition  sign-off         +2.3      0         +1.8      n/a       0        33,997       eco-b-partition.rst
+Round 3, trials with buffering         top        ECO route        n/a       n/a       n/a       10,552    76,744   326,303      top-eco-round3.rst
+Round 3, repair ECO by sizing          top        ECO route        +5.6      0         +10.7     n/a       0        326,303      top-eco-round3.rst
+Round 3, last repair, own extraction   top        ECO route        -18.0     n/a       +10.7     n/a       0        326,303      top-eco-round3.rst
+Round 3, last repair, OpenROAD's       top        ECO route        +3.2      0         +10.3     n/a       0        326,303      top-eco-round3.rst
+Round 3, sign-off timing               top        sign-off         -13.6     -0.45     +10.3     n/a       n/a      326,303      top-signoff.txt
+Stepping B patch at the bank           partition  sign-off         +23.1     0         +2.2      n/a       0        33,997       eco-b-partition.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts

@@ -42,3 +42,25 @@ izoard_partition,setup_slack_ns,0.065715
 izoard_partition,synth_cells,24469
 izoard_partition,timed_endpoints,73537
 izoard_partition,wire_length_um,417293
+izoard_partition_b,bench_all_emitted_rows_per_cycle,4
+izoard_partition_b,bench_busy_end_ns,3320.5
+izoard_partition_b,bench_busy_start_ns,1921.5
+izoard_partition_b,bench_cycles,4005
+izoard_partition_b,bench_idle_end_ns,4005
+izoard_partition_b,bench_idle_start_ns,3605
+izoard_partition_b,bench_latency_cycles,17
+izoard_partition_b,bench_overload_spills_per_cycle,0.4001
+izoard_partition_b,bench_probe_rows_per_cycle,4
+izoard_partition_b,cell_area_um2,6510.63
+izoard_partition_b,core_area_um2,33205.2
+izoard_partition_b,die_area_um2,33997.1
+izoard_partition_b,eco_cells,196
+izoard_partition_b,excepted_endpoints,0
+izoard_partition_b,exceptions,1
+izoard_partition_b,hold_slack_ns,0.002208
+izoard_partition_b,period_ns,1
+izoard_partition_b,power_mw,64.149
+izoard_partition_b,setup_slack_ns,0.023113
+izoard_partition_b,synth_cells,24446
+izoard_partition_b,timed_endpoints,73593
+izoard_partition_b,wire_length_um,420075
