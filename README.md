@@ -8,42 +8,46 @@ top level (`izoard`) holding eight copies of one hardened partition
 (`izoard_partition`), each with eight 256x128 table banks and a 256x64 Bloom
 filter, 72 SRAM macros in all.
 
-![Top of commit 84e3f7d (round F), placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
+![Top of commit c3eac7a (round 3), placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
 
 Placement and clock tree pictures of both levels are in `runs/`
-(`top-placement.png`, `top-clock.png`, `partition-placement.png`,
-`partition-clock.png`), with the routed layouts of earlier rounds.
+(`top-placement.png`, `top-clock.png`, `top-final.png`,
+`partition-placement.png`, `partition-clock.png`).
 
 ## Targets and results
 
 The partition's figures come from its whole sign-off run with `--record` on
 the layout built by commit `5b43123` with the bench of commit `c137b4b`,
-repeated without `--record` on the same flow rebuilt on a new build machine
-with the same figures (`runs/partition-signoff.txt`, `runs/signoff.csv`). The
-top's come from the round F layout built by commit `84e3f7d`
-(`runs/top-sixth-route.rst`), from its whole sign-off run with `--record` on
-that layout (`runs/top-signoff.txt`) and from the project's own checks on the
-same netlists. Figures that rest on the typical-only SRAM views are estimates.
+repeated on the same flow rebuilt on a new build machine with the same figures
+(`runs/partition-signoff.txt`). The top's come from the round 3 layout built
+by commit `c3eac7a` (`runs/top-eco-round3.rst`), from the whole sign-off runs
+with `--record` of the base top and the stepping B top on that layout
+(`runs/top-signoff.txt`, `runs/top-b-signoff.txt`) and from the project's own
+checks on the same netlists. Stepping B's partition figures come from its whole
+run with `--record` on the ECO of commit `3bd706e`
+(`runs/partition-b-signoff.txt`). Recorded figures are in `runs/signoff.csv`.
+Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps | -19.6 ps on 1 end, g_link[2] to partition 2's req_hash[44] (open) | partition sign-off; top sign-off slack |
-| Hold slack at FF | >= 0 | +2.6 ps | func passes; shift -8.9 ps at FF and -9.6 ps at SS on 1 chain head (open) | partition sign-off; top sign-off slack |
-| Setup and hold, flat across both levels | >= 0 | | func: -80.5 ps setup at SS, -27.4 ps hold at SS, +5.9 ps at FF; shift: +67.4 ps setup, -28.7 ps hold at SS, -14.2 ps at FF (open) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps (stepping B +23.1 ps) | -13.6 ps on 76 ingress ends behind in_key and in_row_id (open); the request links pass | sign-off slack |
+| Hold slack at FF | >= 0 | +2.6 ps (stepping B +2.2 ps) | +10.3 ps, shift included | sign-off slack |
+| Setup and hold, flat across both levels | >= 0 | | func: -157.0 ps setup at SS, hold +11.4 ps at SS, +3.6 ps at FF; shift: +64.4 ps setup, hold +11.4 ps at SS, -4.3 ps at FF (open) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 736.1 / 892.2 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
-| Port registers' clock skew | <= 50 ps | 34.2 ps | 92.1 ps at SS, 618 of 1,399 registers over (open) | sign-off clocks |
+| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 738.7 / 894.3 ps at SS through both levels (open) | partition sign-off clocks; own clock tree script |
+| Port registers' clock skew | <= 50 ps | 34.2 ps | pass (sign-off clocks, stepping B top run); 40.2 ps at SS in sign-off's timing reports | sign-off clocks |
 | SLVT share of cells | <= 25% | 11.4% | 0% | own SLVT script, routed layouts |
-| Idle power / full load | <= 15% | 1.6% for the whole block (1.853 of 117.377 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.05% VDD, 1.48% VSS (passes); sign-off 6.88% / 7.26%, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
-| Slew and load | limits of the cells | pass | 2 pins over the slew limit at SS, worst 0.329 ns against 0.32 ns (open) | sign-off electrical |
+| Idle power / full load | <= 15% | 1.6% for the whole block (1.853 of 117.377 mW standard-cell power, round F) | | own idle-power script, routed netlists with SPEF at TT |
+| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.05% VDD, 1.48% VSS (passes, round F grid, unchanged in round 3); sign-off 6.88% / 7.26% on round F, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
+| Slew and load | limits of the cells | pass | pass at every corner | sign-off electrical |
 | Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,457 | 43,303 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.5% | | own utilization script |
 | Die area | 34,000 / 326,400 um2 | 33,997 | 326,303 | sign-off goals |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,439 M4.W.3 markers on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); LVS clean | sign-off |
-| Scan chains | <= 990 flops | 10 chains of up to 971 | 100 chains of up to 971; flush and all three captures pass | own scan simulation |
-| Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | sign-off mutants |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,439 M4.W.3 markers on round F on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
+| Stepping B ECO, cells added and moved | <= 400 | 196 (174 added, 22 moved) | | sign-off goals |
+| Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the round 3 netlists | own scan simulation |
+| Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B 28 of 30) | sign-off mutants |
 
 ## Status
 
@@ -52,38 +56,44 @@ SIGNOFF PASS, and the same flow rebuilt on a new build machine passes again
 with the same figures (29 checks). Its GDS and its LEF and Liberty views at SS,
 TT and FF are built by `make partition-views`.
 
-The top is open. Round F adds a repair stage on the routed top, which reads
-the routed extraction, repairs slew, setup and hold there and routes the
-changed nets again, and puts five delay cells ahead of each top chain head.
-Its whole sign-off run with `--record` ends in SIGNOFF OPEN: 24 checks pass,
-LVS, equivalence, gate simulation, mutants, grid, power, macros, routing and
-the bench among them, and every failing item stands on the pending list.
-Open are setup on one request link (-19.6 ps), shift hold on one chain head
-(-9.6 ps), two slew pins, the port registers' skew (92.1 ps against 50), the
-IR figure of the sign-off command and the M4.W.3 markers (both 'tool:' rows,
-which the installed version 1.6d gives unchanged; the own IR check passes and
-`runs/top-drc-m4w3.rst` holds the markers' cause), and the clock tree through
-both levels (736.1 ps skew, 892.2 ps insertion), which also leaves flat
-timing open. The committed repair stage is a second round with wider margins,
-the route stage's capacities and one more delay cell at each top chain head.
-On a copy of the round F layout, sign-off's slack and electrical checks pass
-every hold item with it, shift included, and leave setup at -25.5 ps on 3
-ends and one slew pin (`runs/top-sixth-route.rst`); no whole run has been
-made on it yet.
+Stepping B's partition is an ECO on the routed base partition (`make
+eco-b-final`, `runs/eco-b-partition.rst`): a 170-cell patch built where the
+change enters each bank, 174 cells added and 22 moved against the goal of 400,
+routed clean, proved equivalent to the patched RTL, with its chains flushed.
+Its whole sign-off run with `--record` ends in SIGNOFF PASS (29 checks,
+setup +23.1 ps, hold +2.2 ps; `runs/partition-b-signoff.txt`).
 
-Stepping B is specified (specification 10), the interface gives the outcome
-of every conflict on a bank in both revisions, the model takes the revision
-as a parameter, and the RTL and bench changes are patches in `eco/`.
-`make eco-b-bench` runs bench, coverage and mutants of both B
-configurations: the partition's bench checks the cycle of every result
-against a cycle model of the arbiters, and catches 27 of 30 partition mutants,
-the top 28 of 30, with 100% coverage, a latency of 17 cycles and 4.00 rows
-per cycle. The layout ECO on the routed base partition (`make eco-b-final`,
-`runs/eco-b-partition.rst`) adds a 345-cell patch, routes clean, is proved
-equivalent to the patched RTL and flushes its chains; sign-off's timing,
-layout and frozen checks pass on it (setup +2.3 ps, hold +1.8 ps), but 548
-cells are added or moved against the goal of 400 (open). The whole stepping B
-sign-off runs of both levels and the release run are not made.
+The top is open. Round 3 (`runs/top-eco-round3.rst`) delays the clock leaves
+of the early port registers, repairs setup by sizing alone, and adds a last
+repair stage that times the routed top on OpenROAD's extraction, which gives
+the same parasitics as sign-off; the router's own extraction had read the
+longest request link 44 ps fast. Sign-off's timing on round 3 passes the
+request links, hold (shift included), slew and load, and the port registers' clock (sign-off clocks, 15
+of 15 items in the stepping B top's run on the same top layout); setup misses
+by 13.6 ps on 76 ingress ends, where the last repair's hold cells for a
+fast-corner miss that sign-off does not see cost setup at SS (open). The base
+top's whole run on this layout was stopped by the machine's memory limit after
+its timing sessions, beside the stepping B top's run, so it has no verdict;
+the 14 checks it had printed (lock to power) passed (`runs/top-signoff.txt`).
+Sign-off's IR figure and the M4.W.3 markers stay 'tool:' rows (the own IR
+check passes: 1.05% VDD, 1.48% VSS on round F).
+
+The stepping B top is the base top's layout with stepping B's partition
+(`make top-b-gds top-b-views`). Its whole sign-off run with `--record`
+was still running at this commit; every check it had printed passes except
+slack (the same ingress setup as the base top).
+
+The stepping B top's run read the pending list when it started, before the
+list had rows of its own (`izoard_b:*`), so its open items count as failures
+and it ends in SIGNOFF FAIL where they alone would give SIGNOFF OPEN; the list
+is now corrected (`signoff/pending`), and a whole run on it has not been made.
+
+Open beyond sign-off: the clock tree through both levels (738.7 ps skew,
+894.3 ps insertion at SS), which also leaves flat timing open (-157.0 ps
+setup from partition 3's credit to its request link, -4.3 ps shift hold at FF).
+The release run (`make release`) and the stepping B hand-off
+(`make handoff-stepping-b`) were not run; the base hand-off was built on the
+round F layout.
 
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
@@ -104,8 +114,10 @@ It runs the lock comparison, the model and script tests, elaboration at NB =
 runs of stepping B at both levels, the partition through placement with its
 constraint, macro, supply, floorplan and scan checks, equivalence of the
 placed partition with the RTL, and early sign-off of both levels. `make
-signoff` rebuilds both levels from RTL to GDS and runs the sign-off command
-and the project's own checks, `make eco-b-bench` runs bench, coverage and
+signoff` rebuilds both levels of both revisions from RTL to GDS, the stepping
+B ECO included, runs the sign-off command with `--record` on each and the
+project's own checks, and `make release` does the same with the release
+bars; `make eco-b-bench` runs bench, coverage and
 mutants of stepping B, and `make handoff` collects the hand-off views of both
 revisions. Results go to `build/`.
 
