@@ -79,14 +79,14 @@ Sign-off's IR figure and the M4.W.3 markers stay 'tool:' rows (the own IR
 check passes: 1.05% VDD, 1.48% VSS on round F).
 
 The stepping B top is the base top's layout with stepping B's partition
-(`make top-b-gds top-b-views`). Its whole sign-off run with `--record`
-was still running at this commit; every check it had printed passes except
-slack (the same ingress setup as the base top).
-
-The stepping B top's run read the pending list when it started, before the
-list had rows of its own (`izoard_b:*`), so its open items count as failures
-and it ends in SIGNOFF FAIL where they alone would give SIGNOFF OPEN; the list
-is now corrected (`signoff/pending`), and a whole run on it has not been made.
+(`make top-b-gds top-b-views`). Its whole sign-off run ends in SIGNOFF
+FAIL (`runs/top-b-signoff.txt`): 24 checks pass, clocks, electrical, routing,
+LVS, mutants and the bench among them; slack misses as the base top does, drc
+gives 7,347 M4.W.3 markers (tool), frozen refuses a start equal to the final
+layout (tool), and power, ir and levels ran before the stepping B partition's
+run had written its report. The pending list was read at the start, before
+it had this configuration's rows, which are now in place; the run has not
+been repeated.
 
 Open beyond sign-off: the clock tree through both levels (738.7 ps skew,
 894.3 ps insertion at SS), which also leaves flat timing open (-157.0 ps
