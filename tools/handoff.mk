@@ -51,7 +51,7 @@ define handoff_top
 	  reports/timing=$(handoff_top_$(1)_signoff)/timing \
 	  reports/ir=$(handoff_top_$(1)_signoff)/ir \
 	  reports/signoff.json=$(handoff_top_$(1)_signoff)/report.json
-	$(foreach mode,$(MODES),$(call handoff_sdc,build/top/7_eco.odb,build/top/final.spef,$(top_handoff_libs) $(2),constraints/izoard_$(mode).sdc,$(mode),$(HANDOFF_DIR)/$(1)/izoard/izoard_$(mode).sdc) &&) true
+	$(foreach mode,$(MODES),$(call handoff_sdc,build/top/7_eco.odb,$(handoff_top_$(1)_signoff)/parasitics/SS.spef,$(top_handoff_libs) $(2),constraints/izoard_$(mode).sdc,$(mode),$(HANDOFF_DIR)/$(1)/izoard/izoard_$(mode).sdc) &&) true
 endef
 
 .PHONY: handoff handoff-base handoff-stepping-b
