@@ -45,7 +45,7 @@ report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/7_
 # with 260 buffers, 259 of them against coupling on nets into or over the
 # partitions, which no limit asks for; their wires fill the spine's M6, and
 # in the next run with that repair the detailed route stopped at 20,359
-# violations (DRT-9910, the router rests).
+# violations.
 proc limit_violators {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
   set pins {}
