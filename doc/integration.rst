@@ -47,24 +47,25 @@ levels: skew at most 100 ps and insertion delay at most 600 ps at every
 corner. The specification (6.1) budgets 190 ps from the port to the partition
 root gates, 140 ps from the gates to the partition pins and 250 ps inside a
 partition. The project's clock tree script measures the arrival at every
-register of both levels. Its figures at SS on the round 3 layout of commit
-c3eac7a, which does not meet the targets yet, are listed below.
+register of both levels. Its figures at SS on the round 4 layout of commit
+015575d, which does not meet the targets yet, are listed below.
 
 ===========================================  ==================  ==================
-Figure at SS                                 Target              Round 3 layout
+Figure at SS                                 Target              Round 4 layout
 ===========================================  ==================  ==================
-Top registers                                one window          95.7 to 743.4 ps
-Partition registers, all eight copies        one window          647.8 to 834.4 ps
-Skew, both levels                            100 ps              738.7 ps
-Insertion, both levels                       600 ps              894.3 ps
+Top registers                                one window          95.8 to 740.6 ps
+Partition registers, all eight copies        one window          646.4 to 832.3 ps
+Skew, both levels                            100 ps              736.5 ps
+Insertion, both levels                       600 ps              892.1 ps
 ===========================================  ==================  ==================
 
 The earliest top registers are the capture clock controller's, which take
-clk_core from the port. At FF the skew is 481.6 ps and the insertion 588.8 ps.
-The top's registers on port paths (1,399, the scan ports and the reset aside)
-lie within 40.2 ps of the mean clock arrival of all registers at SS (sign-off
-timing reports of the same layout), against 50 ps: the repair ECO delays the
-clock leaves of the east column's output and ready-input registers.
+clk_core from the port. At FF the skew is 479.9 ps and the insertion 587.3 ps.
+With the stepping B partition the figures are 737.1 / 892.6 ps at SS. The
+top's registers on port paths (1,399, the scan ports and the reset aside) are
+held within 50 ps of the mean clock arrival of all registers by sign-off's
+clocks check: the repair ECO delays the clock leaves of the east column's
+output and ready-input registers.
 
 The partition alone, with its own clock pin as the root, has 237 ps of
 insertion and 57.6 ps of skew at SS. Its timing views give the tree's shortest

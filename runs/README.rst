@@ -50,6 +50,9 @@ Round 3, last repair, own extraction   top        ECO route        -18.0     n/a
 Round 3, last repair, OpenROAD's       top        ECO route        +3.2      0         +10.3     n/a       0        326,303      top-eco-round3.rst
 Round 3, sign-off timing               top        sign-off         -13.6     -0.45     +10.3     n/a       n/a      326,303      top-signoff.txt
 Stepping B patch at the bank           partition  sign-off         +23.1     0         +2.2      n/a       0        33,997       eco-b-partition.rst
+Round 4, last repair with buffering    top        ECO route        n/a       n/a       n/a       n/a       20,359   326,303      top-fix-round4.rst
+Round 4, last repair by sizing         top        ECO route        +14.7     0         +4.4      n/a       0        326,303      top-fix-round4.rst
+Round 4, sign-off timing               top        sign-off         +15.1     0         +4.2      n/a       n/a      326,303      top-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
