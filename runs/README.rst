@@ -52,12 +52,15 @@ Round 3, sign-off timing               top        sign-off         -13.6     -0.
 Stepping B patch at the bank           partition  sign-off         +23.1     0         +2.2      n/a       0        33,997       eco-b-partition.rst
 Round 4, last repair with buffering    top        ECO route        n/a       n/a       n/a       n/a       20,359   326,303      top-fix-round4.rst
 Round 4, last repair by sizing         top        ECO route        +14.7     0         +4.4      n/a       0        326,303      top-fix-round4.rst
-Round 4, sign-off timing               top        sign-off         +15.1     0         +4.2      n/a       n/a      326,303      top-signoff.txt
+Round 4, whole sign-off                top        sign-off         +15.1     0         +4.2      0         7,439    326,303      top-signoff.txt
+Round 4, stepping B whole sign-off     top        sign-off         +15.1     0         +4.2      0         7,439    326,303      top-b-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
 ===================
 
 partition-signoff.txt holds the verdict lines of the partition's whole
-sign-off runs on the routed layout above, and top-signoff.txt those of the
-top's whole runs on its routed layouts of commits f4dbaa0 and a7144f7.
+sign-off runs on the routed layout above, partition-b-signoff.txt those of
+the stepping B partition, top-signoff.txt those of the top's whole runs on
+its routed layouts from commit f4dbaa0 to round 4 (commit 015575d), newest
+first, and top-b-signoff.txt those of the stepping B top.

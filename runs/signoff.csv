@@ -30,18 +30,19 @@ izoard_b,bench_idle_start_ns,3605
 izoard_b,bench_latency_cycles,17
 izoard_b,bench_overload_spills_per_cycle,0.4001
 izoard_b,bench_probe_rows_per_cycle,4
-izoard_b,cell_area_um2,13955.9
+izoard_b,cell_area_um2,13855.3
 izoard_b,core_area_um2,323690
 izoard_b,die_area_um2,326303
 izoard_b,excepted_endpoints,410
 izoard_b,exceptions,18
-izoard_b,hold_slack_ns,0.010269
+izoard_b,hold_slack_ns,0.004234
 izoard_b,max_delays_ns,5
 izoard_b,period_ns,1
-izoard_b,setup_slack_ns,-0.013572
+izoard_b,power_mw,539.789
+izoard_b,setup_slack_ns,0.015144
 izoard_b,synth_cells,43303
 izoard_b,timed_endpoints,143400
-izoard_b,wire_length_um,1.75106e+06
+izoard_b,wire_length_um,1.75204e+06
 izoard_partition,bench_all_emitted_rows_per_cycle,4
 izoard_partition,bench_busy_end_ns,3320.5
 izoard_partition,bench_busy_start_ns,1921.5
