@@ -85,8 +85,9 @@ top-early-synth:
 # project's own checks. Every step runs, and the target fails if any failed.
 # Stepping B follows the base at both levels: the partition ECO with its own
 # checks, then the base top with the stepping B partition. Every whole run
-# writes its figures to runs/signoff.csv; make release applies the release
-# bars as well.
+# writes its figures to runs/signoff.csv. make release runs the same steps
+# with the release bars, which compare the figures with that record: the
+# sign-off command refuses --record and --release in one run.
 SIGNOFF_STEPS := partition-signoff top-signoff \
                  eco-b-signoff eco-b-checks eco-b-equivalence eco-b-scan top-b-signoff \
                  scan-sim reset-check reports
@@ -103,7 +104,7 @@ signoff:
 
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 .PHONY: views
 views: partition-views top-gds
