@@ -137,3 +137,16 @@ with 142.8 ps of setup on u_ingress.main_beat[377].
 ==========
 
 See runs/top-signoff.txt for the whole run's check lines.
+
+6 Open
+======
+
+- The repair ECO before this stage (flow/top/eco.tcl, database 7_1_repair)
+  also reads its constraints before the router's parasitics, so its
+  reference register was chosen without wires too. It is left unchanged:
+  its result is timed again, in the right order, by this stage, and a change
+  would rebuild both stages.
+- The flow's two-corner session reads the scan outputs' hold in shift mode
+  about 30 ps below sign-off (-22.2 ps against sign-off's pass); the reason
+  was not traced.
+- The clock tree through both levels and flat timing, as in the pending list.
