@@ -90,8 +90,13 @@ against 100 and 600), which also leaves flat timing open (-103.6 ps setup
 from partition 3's credit to its request link, -3.8 ps shift hold at FF;
 stepping B -4.7 ps). Scan flush and captures of both revisions, the reset
 check, IR, idle power and the SLVT share pass. The hand-off of both revisions
-was built on round 4 (`make handoff-base handoff-stepping-b`); the release
-run (`make release`) was not run.
+was built on round 4 (`make handoff-base handoff-stepping-b`); `make release`
+was not run as a whole. The partition's release run (`--release` alone,
+since the sign-off command refuses it beside `--record`) ends in SIGNOFF
+FAIL on mutants alone: the release draw leaves 5 of 30 alive (83.3% against
+85%), among them a stat_idle mutant that no bench check catches yet
+(`signoff/pending`, mutant_stat_idle). The top cannot pass a release run
+while its 'tool:' rows stay open.
 
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
