@@ -95,7 +95,8 @@ was not run as a whole. The partition's release run (`--release` alone,
 since the sign-off command refuses it beside `--record`) ends in SIGNOFF
 FAIL on mutants alone: the release draw leaves 5 of 30 alive (83.3% against
 85%), among them a stat_idle mutant that no bench check catches yet
-(`signoff/pending`, mutant_stat_idle). The top cannot pass a release run
+(`signoff/pending`, mutant_stat_idle); the stepping B partition's release
+run ends the same way, 25 of 30. The top cannot pass a release run
 while its 'tool:' rows stay open.
 
 `make handoff` collects the hand-off views of both revisions at both levels
