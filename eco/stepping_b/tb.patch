@@ -1,7 +1,7 @@
 diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_partition_tb.sv
 --- a/tests/partition/izoard_partition_tb.sv
 +++ b/tests/partition/izoard_partition_tb.sv
-@@ -68,9 +68,11 @@
+@@ -75,9 +75,11 @@
    int unsigned  seed        = 1;
    longint       cycle_limit = 100000;
    int           rounds      = 6;
@@ -15,7 +15,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
  
    initial begin
      if (!$value$plusargs("period_ns=%f", period_ns)) begin
-@@ -168,6 +170,7 @@
+@@ -185,6 +187,7 @@
        if (!in_reset) begin
          in_reset = 1'b1;
          model.reset();
@@ -23,7 +23,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
          request_queue.delete();
          clear_index.delete();
          clear_cycle.delete();
-@@ -235,6 +238,7 @@
+@@ -256,6 +259,7 @@
          model.receive(res_type, res_hash, res_row_id);
          credits_to_return++;
        end
@@ -31,7 +31,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
  
        // stat_idle, low while a request credit or a result is owed
        busy = (sent_history[slot(cycle - IDLE_LAG)] > credit_history[slot(cycle - 1)])
-@@ -254,6 +258,7 @@
+@@ -285,6 +289,7 @@
          res_credit <= 1'b1;
          credits_to_return--;
          given_total++;
@@ -39,15 +39,15 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
        end else begin
          res_credit <= 1'b0;
        end
-@@ -271,6 +276,7 @@
+@@ -303,6 +308,7 @@
            clear_cycle.push_back(cycle + 1);
          end
          model.process(request);
 +        timing.send(model.plan, cycle);
          created_total += longint'(model.owed()) - owed_before;
-         request_credits--;
-         requests_sent++;
-@@ -295,6 +301,8 @@
+         hold = IDLE_LAG;
+         if (request.kind == REQUEST_RIGHT && longint'(model.counter[RIGHT_INSERTED]) == inserted_before + 1) begin
+@@ -335,6 +341,8 @@
        if ((busy || request_queue.size() != 0 || !model.idle()) && cycle - last_activity > STALL_LIMIT) begin
          finish_run("stall");
        end
@@ -56,7 +56,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
      end
  
      sent_history[slot(cycle)]     = sent_total;
-@@ -598,7 +606,7 @@
+@@ -640,7 +648,7 @@
  
    // Random mix over a few banks and buckets, with commands, gaps, side
    // changes and held result credits
@@ -65,7 +65,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
      logic [60:0] keys [$];
      logic [60:0] key;
      int          banks;
-@@ -614,7 +622,7 @@
+@@ -656,7 +664,7 @@
        if (rng.chance(8)) begin
          side = side == REQUEST_RIGHT ? REQUEST_LEFT : REQUEST_RIGHT;
        end
@@ -74,7 +74,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
        if (pick < 6) begin
          push_command(CODE_CLEAR);
        end else if (pick < 20) begin
-@@ -679,6 +687,252 @@
+@@ -721,6 +729,252 @@
    endtask
  
    // =========================================================================
@@ -327,7 +327,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
    // Run
    // =========================================================================
  
-@@ -692,8 +946,12 @@
+@@ -734,8 +988,12 @@
      if (!$value$plusargs("rounds=%d", rounds)) begin
        rounds = 6;
      end
@@ -342,7 +342,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
  
      apply_reset(12);
      case (test_name)
-@@ -702,6 +960,9 @@
+@@ -744,6 +1002,9 @@
        "rate":   test_rate();
        "random": test_random();
        "reset":  test_reset();

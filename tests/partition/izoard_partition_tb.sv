@@ -63,6 +63,13 @@ module izoard_partition_tb;
   localparam longint STALL_LIMIT  = 3000;
   localparam int     HISTORY      = 8;
 
+  // A right row that stores its key is in P1 two cycles after the bench
+  // drives it. Its insert is written to the bank's insert queue from the
+  // write stage in P6 and waits there for its grant in P7 at the earliest
+  // (Izoard-AJF EXCEPT DISTINCT Filter specification, section 4.1 Stages).
+  // stat_idle shows P7 one cycle later, nine cycles after the drive.
+  localparam longint INSERT_LAG   = 9;
+
   real          period_ns   = 1.0;
   string        test_name   = "idle";
   int unsigned  seed        = 1;
@@ -122,7 +129,15 @@ module izoard_partition_tb;
   longint       received_history [HISTORY];
   longint       given_history    [HISTORY];
   bit           busy              = 1'b0;
+  bit           quiet             = 1'b0;
   int           idle_streak       = 0;
+
+  // Last cycle in which stat_idle must read low for the requests sent so
+  // far, and the cycle in which the request that sets it was driven
+  longint       quiet_until       = 0;
+  longint       quiet_driven      = 0;
+  longint       until_history    [HISTORY];
+  longint       driven_history   [HISTORY];
 
   // Request rate window
   bit           measure           = 1'b0;
@@ -154,6 +169,8 @@ module izoard_partition_tb;
   always @(posedge clk_core) begin
     request_t request;
     longint   owed_before;
+    longint   inserted_before;
+    longint   hold;
     bit       send;
 
     cycle++;
@@ -188,7 +205,11 @@ module izoard_partition_tb;
         created_history[i]  = 0;
         received_history[i] = 0;
         given_history[i]    = 0;
+        until_history[i]    = 0;
+        driven_history[i]   = 0;
       end
+      quiet_until     = 0;
+      quiet_driven    = 0;
       idle_streak     = 0;
       busy            = 1'b0;
       req_valid      <= 1'b0;
@@ -242,6 +263,16 @@ module izoard_partition_tb;
       if (cycle >= release_cycle + IDLE_LAG && busy && stat_idle) begin
         fail("stat_idle high while a request credit or a result is owed");
       end
+
+      // stat_idle, low three cycles after a request arrives and while the
+      // insert of a stored right row is queued, with its credit back or not
+      // (Izoard-AJF Interface, section 2 Partition ports)
+      quiet = until_history[slot(cycle - IDLE_LAG)] >= cycle;
+      if (cycle >= release_cycle + IDLE_LAG && quiet && stat_idle) begin
+        fail($sformatf("stat_idle high %0d cycles after the request driven in cycle %0d, which holds it low for %0d",
+                       cycle - driven_history[slot(cycle - IDLE_LAG)], driven_history[slot(cycle - IDLE_LAG)],
+                       until_history[slot(cycle - IDLE_LAG)] - driven_history[slot(cycle - IDLE_LAG)]));
+      end
       idle_streak = stat_idle ? idle_streak + 1 : 0;
 
       // Result credits, all twelve a while after reset, then one per result
@@ -266,12 +297,21 @@ module izoard_partition_tb;
       if (send) begin
         request = request_queue.pop_front();
         owed_before = longint'(model.owed());
+        inserted_before = longint'(model.counter[RIGHT_INSERTED]);
         if (request.kind == REQUEST_COMMAND && request.row_id[7:0] == CODE_CLEAR) begin
           clear_index.push_back(requests_sent);
           clear_cycle.push_back(cycle + 1);
         end
         model.process(request);
         created_total += longint'(model.owed()) - owed_before;
+        hold = IDLE_LAG;
+        if (request.kind == REQUEST_RIGHT && longint'(model.counter[RIGHT_INSERTED]) == inserted_before + 1) begin
+          hold = INSERT_LAG;
+        end
+        if (cycle + hold > quiet_until) begin
+          quiet_until  = cycle + hold;
+          quiet_driven = cycle;
+        end
         request_credits--;
         requests_sent++;
         requests_total++;
@@ -302,6 +342,8 @@ module izoard_partition_tb;
     created_history[slot(cycle)]  = created_total;
     received_history[slot(cycle)] = received_total;
     given_history[slot(cycle)]    = given_total;
+    until_history[slot(cycle)]    = quiet_until;
+    driven_history[slot(cycle)]   = quiet_driven;
   end
 
   // =========================================================================
