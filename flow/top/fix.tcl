@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/top/config.tcl
+source flow/top/eco_route.tcl
 
 # The repair ECO's layout, timed on OpenROAD's extraction of it (extract.tcl),
 # which gives the nets the same resistors and capacitors as the sign-off
@@ -112,33 +113,7 @@ proc size_for_limits {} {
   utl::info FLW 67 "fix: [llength [limit_violators]] pins over their limits after sizing"
 }
 
-proc pin_places {} {
-  set places [dict create]
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getMaster]@[$inst getLocation]@[$inst getOrient]
-    }
-    dict set places [$net getName] [lsort $pins]
-  }
-  return $places
-}
-
-remove_fillers
-set before [pin_places]
-set routed_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend routed_cells $inst [[$inst getMaster] getName]
-  }
-}
-
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+eco_begin
 
 eco_repair_effort
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap \
@@ -149,56 +124,13 @@ repair_timing -hold -hold_margin $fix_hold_margin
 set_dont_use $hold_cells
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/7_2_fix_after_drv.rpt
 
-# Only new cells and cells of a new size may move
-foreach {inst master} $routed_cells {
-  if {[[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach {inst master} $routed_cells {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set after [pin_places]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL" && $wire ne ""} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-utl::info FLW 65 "fix: $rerouted nets routed again"
-
-global_route -end_incremental -allow_congestion
-detailed_route \
-  -bottom_routing_layer $route_bottom \
-  -top_routing_layer $route_top \
-  -output_drc $build_dir/reports/7_2_fix_drc.rpt \
-  -droute_end_iter $route_iterations
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+eco_legalize
+eco_end fix $build_dir/reports/7_2_fix_drc.rpt
 
 # ---------------------------------------------------------------------------
-# Results
+# Result
 # ---------------------------------------------------------------------------
 
-write_db      $build_dir/7_eco.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
-
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-report_corners 7_eco
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/7_eco_drv.rpt
-foreach corner {slow fast} {
-  report_clock_skew -corner $corner -digits 1 > $build_dir/reports/7_eco_skew_$corner.rpt
-  report_clock_latency -corner $corner -digits 1 -include_internal_latency \
-    > $build_dir/reports/7_eco_latency_$corner.rpt
-}
-report_wire_length -detailed_route -summary > $build_dir/reports/7_eco_wires.rpt
+# The flat-timing ECO (skew.tcl) takes this database and writes the final
+# files.
+write_db $build_dir/7_2_fix.odb
