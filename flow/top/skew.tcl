@@ -44,6 +44,17 @@ set skew_groups {
 set pad_ports {
   {scan_in[40]} 2
 }
+# Two port paths stay: flat timing reads the port budgets from the register
+# nearest the mean clock arrival of both levels (766.9 ps at SS), later than
+# the top's own reference, and there in_type[0] to u_ingress.in_ready missed
+# by 17.2 ps and spill_ready to g_merge[0]'s pending[3] by 14.1 ps. Each path
+# passes a four-stage hold cell on a net of two loads (86.4 and 93.0 ps at
+# SS), whose ends had 55.0 and 35.8 ps of hold at FF in the top's timing:
+# each takes the one-stage hold cell instead. Cell, its size now, new size
+set swap_cells {
+  hold62955     HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+  rebuffer28916 HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+}
 set skew_drive_cell BUFx6f_ASAP7_75t_L
 set skew_chain_cell BUFx4f_ASAP7_75t_L
 set skew_hold_floor 10.0
@@ -108,6 +119,16 @@ foreach pin [get_pins -of_objects $delayed -filter "direction == input"] {
   lappend data_pins [list $pin [expr {min($slack, $skew_hold_floor)}]]
 }
 
+# and the ends behind the resized hold cells
+foreach {name size new_size} $swap_cells {
+  foreach pin [get_fanout -from [get_pins $name/Y] -endpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack > 1e6} continue
+    lappend data_pins [list $pin [expr {min($slack, $skew_hold_floor)}]]
+  }
+}
+
 # Partition pins behind the padded ports
 set pad_units {}
 foreach {port count} $pad_ports {
@@ -126,6 +147,15 @@ foreach {port count} $pad_ports {
 # ---------------------------------------------------------------------------
 
 eco_begin
+
+foreach {name size new_size} $swap_cells {
+  set inst [get_cells -quiet $name]
+  if {$inst eq "" || [get_name [get_lib_cells -of_objects $inst]] ne $size} {
+    stop "$name is not a $size"
+  }
+  replace_cell $inst [get_lib_cells $new_size]
+  utl::info FLW 76 "skew: $name $size -> $new_size"
+}
 
 # A driver for each unit's clock pins, then chain cells in front of it until
 # the unit's clock arrives its target later
