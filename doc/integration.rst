@@ -47,20 +47,26 @@ levels: skew at most 100 ps and insertion delay at most 600 ps at every
 corner. The specification (6.1) budgets 190 ps from the port to the partition
 root gates, 140 ps from the gates to the partition pins and 250 ps inside a
 partition. The project's clock tree script measures the arrival at every
-register of both levels. Its figures at SS on the round 4 layout of commit
-015575d, which does not meet the targets yet, are listed below.
+register of both levels. Its figures at SS on the round 5 layout
+(runs/top-skew-round5.rst), which does not meet the targets yet, are listed
+below.
 
 ===========================================  ==================  ==================
-Figure at SS                                 Target              Round 4 layout
+Figure at SS                                 Target              Round 5 layout
 ===========================================  ==================  ==================
-Top registers                                one window          95.8 to 740.6 ps
+Top registers                                one window          95.8 to 781.3 ps
 Partition registers, all eight copies        one window          646.4 to 832.3 ps
 Skew, both levels                            100 ps              736.5 ps
 Insertion, both levels                       600 ps              892.1 ps
 ===========================================  ==================  ==================
 
 The earliest top registers are the capture clock controller's, which take
-clk_core from the port. At FF the skew is 479.9 ps and the insertion 587.3 ps.
+clk_core from the port. The latest are the input banks of the g_merge[0] and
+g_merge[4] queues and g_link[3]'s credit register, whose clocks the top's
+flat-timing ECO delays by about 65 to 130 ps at SS (useful skew), since the far
+partitions launch their result and credit links 35 to 70 ps later in the
+flat netlist than their views give; with it, flat timing across both levels
+passes in every mode at SS and FF. At FF the skew is 479.9 ps and the insertion 587.3 ps.
 With the stepping B partition the figures are 737.1 / 892.6 ps at SS. The
 top's registers on port paths (1,399, the scan ports and the reset aside) are
 held within 50 ps of the mean clock arrival of all registers by sign-off's

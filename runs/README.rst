@@ -54,6 +54,8 @@ Round 4, last repair with buffering    top        ECO route        n/a       n/a
 Round 4, last repair by sizing         top        ECO route        +14.7     0         +4.4      n/a       0        326,303      top-fix-round4.rst
 Round 4, whole sign-off                top        sign-off         +15.1     0         +4.2      0         7,439    326,303      top-signoff.txt
 Round 4, stepping B whole sign-off     top        sign-off         +15.1     0         +4.2      0         7,439    326,303      top-b-signoff.txt
+Round 5, first chains                  top        ECO route        +20.3     0         -4.7      n/a       0        326,303      top-skew-round5.rst
+Round 5, flat-timing ECO               top        ECO route        +20.3     0         +10.0     n/a       0        326,303      top-skew-round5.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
