@@ -10,8 +10,8 @@ Round 5 keeps the round 4 layout up to its last repair (flow/top/fix.tcl,
 unchanged in what it does; it now writes database 7_2_fix, the same layout
 as round 4's 7_eco) and adds one stage after it, flow/top/skew.tcl, which
 writes 7_eco and the final DEF, netlist and SPEF. Every trial ran at 4
-threads on four pinned cores; the flow of the commit that adds this record
-makes the final layout.
+threads on four pinned cores; the flow of commit 55a6489 makes the final
+layout.
 
 1 Failing lines before
 ======================
@@ -119,10 +119,28 @@ into partition 4's request_hash[5] (+3.3 ps, unchanged). The stepping B top
 on the same layout passes all twelve items too.
 
 Own clock tree script: 736.5 ps skew and 892.1 ps insertion at SS, 479.9 and
-587.3 ps at FF, as on round 4 (the delayed banks stay inside the spread);
-stepping B 737.1 / 892.6 ps and 480.1 / 587.5 ps.
+587.3 ps at FF, as on round 4 (the delayed banks stay inside the spread;
+the top's registers now reach 781.3 ps); stepping B 737.1 / 892.6 ps and
+480.1 / 587.5 ps.
+
+Scan simulation of the routed netlists (make scan-sim-top, seed 1, one CPU
+each, about 11 minutes): with the base partition, the flush of 100 chains of
+up to 971 flops compares 6,400 bits with no chain failing, and the captures
+after zeros, ones and a random load pass, 102,788 clock pins agreeing with
+the capture rule; with the stepping B partition, 100 chains of up to 979
+flops, the same result.
 
 5 Open
 ======
 
-OPEN_ITEMS
+- The clock tree through both levels, as in the pending list; this stage
+  moves no clock but the three banks'.
+- The stage's targets and the two resized cells are set from the flat run of
+  round 4 and name cells of this layout: a rebuilt layout with other misses
+  or other cell names stops the stage ("no register matches", "is not a"),
+  and its targets must then be set again from a flat run.
+- The flow's timer has no flat view, so the stage judges its setup targets
+  by the placement estimate and a margin; only the own flat script, run
+  after the stage, shows that they were met.
+- The repair ECO (flow/top/eco.tcl) still reads its constraints before the
+  router's parasitics (runs/top-fix-round4.rst, Open).

@@ -8,7 +8,7 @@ top level (`izoard`) holding eight copies of one hardened partition
 (`izoard_partition`), each with eight 256x128 table banks and a 256x64 Bloom
 filter, 72 SRAM macros in all.
 
-![Top of commit 015575d (round 4), placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
+![Top of commit 55a6489 (round 5), placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
 
 Placement and clock tree pictures of both levels are in `runs/`
 (`top-placement.png`, `top-clock.png`, `top-final.png`,
@@ -19,34 +19,34 @@ Placement and clock tree pictures of both levels are in `runs/`
 The partition's figures come from its whole sign-off run with `--record` on
 the layout built by commit `5b43123` with the bench of commit `c137b4b`,
 repeated on the same flow rebuilt on a new build machine with the same figures
-(`runs/partition-signoff.txt`). The top's come from the round 4 layout built
-by commit `015575d` (`runs/top-fix-round4.rst`), from the whole sign-off runs
+(`runs/partition-signoff.txt`). The top's come from the round 5 layout built
+by commit `55a6489` (`runs/top-skew-round5.rst`), from the whole sign-off runs
 with `--record` of the base top and the stepping B top on that layout
 (`runs/top-signoff.txt`, `runs/top-b-signoff.txt`) and from the project's own
-checks on the same netlists (commit `2a222bb`). Stepping B's partition figures come from its whole
+checks on the same netlists. Stepping B's partition figures come from its whole
 run with `--record` on the ECO of commit `3bd706e`
 (`runs/partition-b-signoff.txt`). Recorded figures are in `runs/signoff.csv`.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps (stepping B +23.1 ps) | +15.1 ps (g_link[7] request link); stepping B top passes too | sign-off slack |
-| Hold slack at FF | >= 0 | +2.6 ps (stepping B +2.2 ps) | +4.2 ps (ingress skid register), shift +8.1 ps | sign-off slack |
-| Setup and hold, flat across both levels | >= 0 | | func: -103.6 ps setup at SS (partition 3's credit to its request link), hold +11.4 ps at SS, +3.2 ps at FF; shift: +64.0 ps setup, hold +9.4 ps at SS, -3.8 ps at FF (open; stepping B -103.6 ps and -4.7 ps) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps (stepping B +23.1 ps) | +14.9 ps (g_link[7] request link); stepping B top the same | sign-off slack |
+| Hold slack at FF | >= 0 | +2.6 ps (stepping B +2.2 ps) | +1.1 ps in func, capture and shift (a scan input of the delayed g_merge[0] input bank) | sign-off slack |
+| Setup and hold, flat across both levels | >= 0 | | pass in func, capture and shift: setup +4.6 ps at SS, hold +11.4 ps at SS and +3.3 ps at FF (round 5; stepping B passes too) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 736.5 / 892.1 ps at SS through both levels (open; stepping B 737.1 / 892.6 ps) | partition sign-off clocks; own clock tree script |
+| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 736.5 / 892.1 ps at SS through both levels (open after three attempts; stepping B 737.1 / 892.6 ps) | partition sign-off clocks; own clock tree script |
 | Port registers' clock skew | <= 50 ps | 34.2 ps | pass (sign-off clocks, both top runs) | sign-off clocks |
 | SLVT share of cells | <= 25% | 11.4% | 0% | own SLVT script, routed layouts |
 | Idle power / full load | <= 15% | 1.6% for the whole block (1.854 of 117.675 mW standard-cell power, round 4) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.06% VDD, 1.48% VSS (passes, round 4); sign-off 6.88% / 7.26% on round 4, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
+| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.06% VDD, 1.48% VSS (passes, round 4); sign-off 6.88% / 7.26% on rounds 4 and 5, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
 | Slew and load | limits of the cells | pass | pass at every corner | sign-off electrical |
 | Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,457 | 43,303 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.5% | | own utilization script |
 | Die area | 34,000 / 326,400 um2 | 33,997 | 326,303 | sign-off goals |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,439 M4.W.3 markers on round 4 on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,439 M4.W.3 markers on rounds 4 and 5 on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
 | Stepping B ECO, cells added and moved | <= 400 | 196 (174 added, 22 moved) | | sign-off goals |
-| Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the round 4 netlists, with either partition revision | own scan simulation |
+| Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the round 5 netlists, with either partition revision | own scan simulation |
 | Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B 28 of 30) | sign-off mutants |
 
 ## Status
@@ -63,41 +63,49 @@ routed clean, proved equivalent to the patched RTL, with its chains flushed.
 Its whole sign-off run with `--record` ends in SIGNOFF PASS (29 checks,
 setup +23.1 ps, hold +2.2 ps; `runs/partition-b-signoff.txt`).
 
-The top's sign-off is open only on 'tool:' rows. Round 4
-(`runs/top-fix-round4.rst`) keeps round 3's repair layout and redoes the last
-repair stage: it now reads the parasitics before the constraints, so that the
-port budgets' reference register is the one sign-off chooses (read the other
-way, the ingress inputs had looked 19 ps better in setup than sign-off reads
-them), pads no hold ends that already meet, and sizes the three drivers over
-their slew limit instead of buffering. The base top's whole run with
-`--record` on that layout ends in SIGNOFF OPEN (`runs/top-signoff.txt`): 27
-checks pass, slack among them (54 of 54 items, setup +15.1 ps, hold +4.2 ps),
-clocks (port skew included), electrical, routing, LVS, mutants, bench and
-goals; ir and drc stay open on their 'tool:' rows. The own IR check passes on
-the same layout (1.06% VDD, 1.48% VSS against 1.8%); for the M4.W.3 markers
-the evidence is in `runs/top-drc-m4w3.rst`.
+Round 5 (`runs/top-skew-round5.rst`) keeps round 4's layout and adds a
+flat-timing ECO stage after the last repair: the far partitions launch their
+result and credit links 35 to 70 ps later in the flat netlist than their
+views give, so the stage clocks the two g_merge input banks and g_link[3]'s
+credit register later by buffer chains in front of their clock pins (useful
+skew), pads partition 4's first scan input, and puts one-stage hold cells on
+two port paths. The project's flat timing across both levels now passes in
+func, capture and shift at SS and FF (setup +4.6 ps, hold +3.3 ps; it missed
+by 103.6 ps on round 4), for both revisions.
+
+The base top's whole run with `--record` on round 5 ends in SIGNOFF FAIL
+(`runs/top-signoff.txt`) on levels alone: that check reads the partition's
+own sign-off report, and the partition's folder held its release run's
+failing report instead of a recorded pass. The other 26 checks pass or stand
+on 'tool:' rows: slack (54 of 54 items, setup +14.9 ps, hold +1.1 ps),
+clocks (port skew 46.1 ps against 50), electrical, routing, LVS, mutants,
+bench and goals pass; ir and drc stay open on their 'tool:' rows. For the
+M4.W.3 markers the evidence is in `runs/top-drc-m4w3.rst`; the own IR check
+passed on round 4 (1.06% VDD, 1.48% VSS against 1.8%) and the grid is
+unchanged since.
 
 The stepping B top is the base top's layout with stepping B's partition
-(`make top-b-gds top-b-views`). Its whole run with `--record` on round 4 ends
-in SIGNOFF OPEN (`runs/top-b-signoff.txt`): 27 checks pass, slack, clocks,
-power, levels and LVS among them; frozen, ir and drc stay open on their 'tool:'
-rows (frozen refuses a start equal to the final layout, which the stepping B
-top keeps by design).
+(`make top-b-gds top-b-views`). Its whole run with `--record` on round 5 ends
+the same way (`runs/top-b-signoff.txt`): SIGNOFF FAIL on levels alone, for
+the stepping B partition's release report; frozen, ir and drc stay open on
+their 'tool:' rows (frozen refuses a start equal to the final layout, which
+the stepping B top keeps by design). Both partitions' whole runs with
+`--record` were started again on the current bench to put a recorded pass
+back in their folders; their result is not in this commit.
 
-Open beyond sign-off, in the project's own checks on the round 4 layout: the
-clock tree through both levels (736.5 ps skew, 892.1 ps insertion at SS
-against 100 and 600), which also leaves flat timing open (-103.6 ps setup
-from partition 3's credit to its request link, -3.8 ps shift hold at FF;
-stepping B -4.7 ps). Scan flush and captures of both revisions, the reset
-check, IR, idle power and the SLVT share pass. The hand-off of both revisions
-was built on round 4 (`make handoff-base handoff-stepping-b`); `make release`
-was not run as a whole. The partition's release run (`--release` alone,
-since the sign-off command refuses it beside `--record`) ends in SIGNOFF
-FAIL on mutants alone: the release draw leaves 5 of 30 alive (83.3% against
-85%), among them a stat_idle mutant that no bench check catches yet
-(`signoff/pending`, mutant_stat_idle); the stepping B partition's release
-run ends the same way, 25 of 30. The top cannot pass a release run
-while its 'tool:' rows stay open.
+Open beyond sign-off: the clock tree through both levels (736.5 ps skew,
+892.1 ps insertion at SS against 100 and 600), after three attempts; what
+limits it is in `signoff/pending`. Scan flush and captures of both revisions
+pass on the round 5 netlists, the reset check and the SLVT share (0%) pass;
+idle power (1.6%) and the own IR check were last run on round 4. The
+hand-off was built on round 4 (`make handoff-base handoff-stepping-b`) and
+not yet again on round 5; `make release` was not run as a whole. The
+partition's release runs (`--release` alone) of the previous round end in
+SIGNOFF FAIL on mutants alone, 25 of 30 at both revisions (85% needed): a
+release run counts the top bench alone, which does not reach the stat_idle
+mutant that the partition's own bench catches (`signoff/pending`,
+mutant_stat_idle). The top cannot pass a release run while its 'tool:' rows
+stay open.
 
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
