@@ -130,7 +130,31 @@ after zeros, ones and a random load pass, 102,788 clock pins agreeing with
 the capture rule; with the stepping B partition, 100 chains of up to 979
 flops, the same result.
 
-5 Open
+5 Sign-off
+==========
+
+Whole runs with ``--record`` of both top configurations on this layout
+(sign-off command 1.6d, 8 and 7 jobs side by side, about 9,900 s each;
+runs/top-signoff.txt, runs/top-b-signoff.txt):
+
+.. code-block:: text
+
+   setup/func/SS   +0.014938 ns  g_link[7].u_request_link.type_n[0] to u_partition_7
+   hold/func/FF    +0.001094 ns  u_counters.counter[4][31] to g_merge[0] input_data[23] SI
+   hold/shift/FF   +0.001094 ns  the same end
+   port_skew       0.046087 ns (at most 0.05), 0 of 1399 port registers over
+   electrical      19 of 19 items passed
+   SIGNOFF FAIL izoard: 26 passed; failed: levels; open: ir, drc
+   SIGNOFF FAIL izoard_b: 26 passed; failed: levels; open: frozen, ir, drc
+
+Both fail on levels alone: the check reads each partition's own sign-off
+report, and both partitions' folders held the reports of their release runs
+(SIGNOFF FAIL on mutants) rather than of recorded passes. The hold end at
++1.1 ps is an input that the stage padded with one cell in its routed round,
+where the router's extraction read 1.4 ps before the cell and the floor was
+10 ps; sign-off's extraction reads it lower.
+
+6 Open
 ======
 
 - The clock tree through both levels, as in the pending list; this stage
