@@ -18,14 +18,15 @@ Placement and clock tree pictures of both levels are in `runs/`
 
 The partition's figures come from its whole sign-off run with `--record` on
 the layout built by commit `5b43123` with the bench of commit `c137b4b`,
-repeated on the same flow rebuilt on a new build machine with the same figures
+repeated on the same flow rebuilt on a new build machine and again with the
+bench of commit `7215780`, with the same figures
 (`runs/partition-signoff.txt`). The top's come from the round 5 layout built
 by commit `55a6489` (`runs/top-skew-round5.rst`), from the whole sign-off runs
 with `--record` of the base top and the stepping B top on that layout
 (`runs/top-signoff.txt`, `runs/top-b-signoff.txt`) and from the project's own
 checks on the same netlists. Stepping B's partition figures come from its whole
-run with `--record` on the ECO of commit `3bd706e`
-(`runs/partition-b-signoff.txt`). Recorded figures are in `runs/signoff.csv`.
+runs with `--record` on the ECO of commit `3bd706e`, the latest with the
+bench of commit `7215780` (`runs/partition-b-signoff.txt`). Recorded figures are in `runs/signoff.csv`.
 Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
@@ -39,7 +40,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Port registers' clock skew | <= 50 ps | 34.2 ps | pass (sign-off clocks, both top runs) | sign-off clocks |
 | SLVT share of cells | <= 25% | 11.4% | 0% | own SLVT script, routed layouts |
 | Idle power / full load | <= 15% | 1.6% for the whole block (1.854 of 117.675 mW standard-cell power, round 4) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.06% VDD, 1.48% VSS (passes, round 4); sign-off 6.88% / 7.26% on rounds 4 and 5, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
+| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.06% VDD, 1.48% VSS (passes, round 5); sign-off 6.88% / 7.26% on rounds 4 and 5, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
 | Slew and load | limits of the cells | pass | pass at every corner | sign-off electrical |
 | Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,457 | 43,303 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.5% | | own utilization script |
@@ -81,8 +82,7 @@ on 'tool:' rows: slack (54 of 54 items, setup +14.9 ps, hold +1.1 ps),
 clocks (port skew 46.1 ps against 50), electrical, routing, LVS, mutants,
 bench and goals pass; ir and drc stay open on their 'tool:' rows. For the
 M4.W.3 markers the evidence is in `runs/top-drc-m4w3.rst`; the own IR check
-passed on round 4 (1.06% VDD, 1.48% VSS against 1.8%) and the grid is
-unchanged since.
+passes on round 5 (1.06% VDD, 1.48% VSS against 1.8%).
 
 The stepping B top is the base top's layout with stepping B's partition
 (`make top-b-gds top-b-views`). Its whole run with `--record` on round 5 ends
@@ -90,14 +90,18 @@ the same way (`runs/top-b-signoff.txt`): SIGNOFF FAIL on levels alone, for
 the stepping B partition's release report; frozen, ir and drc stay open on
 their 'tool:' rows (frozen refuses a start equal to the final layout, which
 the stepping B top keeps by design). Both partitions' whole runs with
-`--record` were started again on the current bench to put a recorded pass
-back in their folders; their result is not in this commit.
+`--record` were then repeated on the bench of commit `7215780` and end in
+SIGNOFF PASS again (`runs/partition-signoff.txt`,
+`runs/partition-b-signoff.txt`); levels alone (`--only levels`, its own
+`--out`) then passes at both tops on the same files. The whole top runs were
+not repeated after that, so neither top has a whole run whose only open
+items are 'tool:' rows on round 5.
 
 Open beyond sign-off: the clock tree through both levels (736.5 ps skew,
 892.1 ps insertion at SS against 100 and 600), after three attempts; what
 limits it is in `signoff/pending`. Scan flush and captures of both revisions
-pass on the round 5 netlists, the reset check and the SLVT share (0%) pass;
-idle power (1.6%) and the own IR check were last run on round 4. The
+pass on the round 5 netlists, the reset check, the own IR check and the SLVT
+share (0%) pass; idle power (1.6%) was last run on round 4. The
 hand-off was built on round 4 (`make handoff-base handoff-stepping-b`) and
 not yet again on round 5; `make release` was not run as a whole. The
 partition's release runs (`--release` alone) of the previous round end in
