@@ -102,8 +102,9 @@ Open beyond sign-off: the clock tree through both levels (736.5 ps skew,
 limits it is in `signoff/pending`. Scan flush and captures of both revisions
 pass on the round 5 netlists, the reset check, the own IR check and the SLVT
 share (0%) pass; idle power (1.6%) was last run on round 4. The
-hand-off was built on round 4 (`make handoff-base handoff-stepping-b`) and
-not yet again on round 5; `make release` was not run as a whole. The
+hand-off of both revisions was built again on round 5 (`make handoff-base
+handoff-stepping-b`, after the partitions' recorded runs); `make release`
+was not run as a whole. The
 partition's release runs (`--release` alone) of the previous round end in
 SIGNOFF FAIL on mutants alone, 25 of 30 at both revisions (85% needed): a
 release run counts the top bench alone, which does not reach the stat_idle
