@@ -253,4 +253,4 @@ eco-b-scan: $(ECO_B_PARTITION)/final.odb
 
 .PHONY: eco-b-signoff
 eco-b-signoff: eco-b-tree $(ECO_B_PARTITION)/final.odb $(ECO_B_PARTITION)/final.gds
-	$(SIGNOFF) run signoff/izoard_partition_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_B_PARTITION)/signoff
+	$(SIGNOFF) run signoff/izoard_partition_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_B_PARTITION)/$(SIGNOFF_FOLDER)

@@ -240,4 +240,4 @@ partition-early: $(PARTITION_DIR)/place.odb
 	$(SIGNOFF) run signoff/izoard_partition.toml --early $(PARTITION_DIR)/place.def
 
 partition-signoff: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.gds
-	$(SIGNOFF) run signoff/izoard_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(PARTITION_DIR)/signoff
+	$(SIGNOFF) run signoff/izoard_partition.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(PARTITION_DIR)/$(SIGNOFF_FOLDER)

@@ -261,7 +261,7 @@ top-b-views: $(TOP_B_VIEW_FILES)
 # partition's views and GDS, the patched sources and benches
 .PHONY: top-b-signoff
 top-b-signoff: eco-b-tree $(TOP_DIR)/7_eco.odb $(TOP_B_DIR)/final.gds $(ECO_B_VIEW_FILES)
-	$(SIGNOFF) run signoff/izoard_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_B_DIR)/signoff
+	$(SIGNOFF) run signoff/izoard_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_B_DIR)/$(SIGNOFF_FOLDER)
 
 # ---------------------------------------------------------------------------
 # Pictures: each stage's layout, and the final one small enough to keep
@@ -333,4 +333,4 @@ top-signoff-timing: $(TOP_DIR)/7_eco.odb
 	$(SIGNOFF) run signoff/izoard.toml --only timing --out $(TOP_DIR)/signoff-timing
 
 top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/final.gds
-	$(SIGNOFF) run signoff/izoard.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_DIR)/signoff
+	$(SIGNOFF) run signoff/izoard.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_DIR)/$(SIGNOFF_FOLDER)
