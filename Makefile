@@ -87,12 +87,15 @@ top-early-synth:
 # checks, then the base top with the stepping B partition. Every whole run
 # writes its figures to runs/signoff.csv. make release runs the same steps
 # with the release bars, which compare the figures with that record: the
-# sign-off command refuses --record and --release in one run.
+# sign-off command refuses --record and --release in one run. A release run
+# writes to folders of its own (SIGNOFF_FOLDER), so that the recorded
+# reports, which the top's levels check and the own checks read, stay.
 SIGNOFF_STEPS := partition-signoff top-signoff \
                  eco-b-signoff eco-b-checks eco-b-equivalence eco-b-scan top-b-signoff \
                  scan-sim reset-check reports
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 8
+SIGNOFF_FOLDER ?= signoff
 
 .PHONY: signoff
 signoff:
@@ -104,7 +107,7 @@ signoff:
 
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_FOLDER=signoff-release
 
 .PHONY: views
 views: partition-views top-gds
