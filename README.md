@@ -39,7 +39,7 @@ Figures that rest on the typical-only SRAM views are estimates.
 | Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 736.5 / 892.1 ps at SS through both levels (open after three attempts; stepping B 737.1 / 892.6 ps) | partition sign-off clocks; own clock tree script |
 | Port registers' clock skew | <= 50 ps | 34.2 ps | pass (sign-off clocks, both top runs) | sign-off clocks |
 | SLVT share of cells | <= 25% | 11.4% | 0% | own SLVT script, routed layouts |
-| Idle power / full load | <= 15% | 1.6% for the whole block (1.854 of 117.675 mW standard-cell power, round 4) | | own idle-power script, routed netlists with SPEF at TT |
+| Idle power / full load | <= 15% | 1.6% for the whole block (1.854 of 117.760 mW standard-cell power, round 5) | | own idle-power script, routed netlists with SPEF at TT |
 | Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.06% VDD, 1.48% VSS (passes, round 5); sign-off 6.88% / 7.26% on rounds 4 and 5, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
 | Slew and load | limits of the cells | pass | pass at every corner | sign-off electrical |
 | Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,457 | 43,303 | sign-off size |
