@@ -56,6 +56,7 @@ Round 4, whole sign-off                top        sign-off         +15.1     0  
 Round 4, stepping B whole sign-off     top        sign-off         +15.1     0         +4.2      0         7,439    326,303      top-b-signoff.txt
 Round 5, first chains                  top        ECO route        +20.3     0         -4.7      n/a       0        326,303      top-skew-round5.rst
 Round 5, flat-timing ECO               top        ECO route        +20.3     0         +10.0     n/a       0        326,303      top-skew-round5.rst
+Round 5, whole sign-off                top        sign-off         +14.9     0         +1.1      0         7,439    326,303      top-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
@@ -64,5 +65,5 @@ Round 5, flat-timing ECO               top        ECO route        +20.3     0  
 partition-signoff.txt holds the verdict lines of the partition's whole
 sign-off runs on the routed layout above, partition-b-signoff.txt those of
 the stepping B partition, top-signoff.txt those of the top's whole runs on
-its routed layouts from commit f4dbaa0 to round 4 (commit 015575d), newest
+its routed layouts from commit f4dbaa0 to round 5 (commit 55a6489), newest
 first, and top-b-signoff.txt those of the stepping B top.

@@ -154,6 +154,22 @@ report, and both partitions' folders held the reports of their release runs
 where the router's extraction read 1.4 ps before the cell and the floor was
 10 ps; sign-off's extraction reads it lower.
 
+The base top's whole run was repeated at commit 4f510f1, after both
+partitions' recorded runs had passed again, with 7 jobs beside the stepping B
+top's run at 6 (10,240 s). It gives the same slack, port skew and electrical
+items, and levels now passes:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 4477 s
+   OPEN  drc          3 of 4 items passed, 8913 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN izoard (not signed off): 27 passed; open: ir, drc
+
+Both open checks are 'tool:' rows of the pending list. The stepping B top's
+repeat beside it was ended by the machine's memory limit in its drc check,
+after 28 checks had the same verdicts as before; it was started again alone.
+
 6 Open
 ======
 

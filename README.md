@@ -74,15 +74,16 @@ two port paths. The project's flat timing across both levels now passes in
 func, capture and shift at SS and FF (setup +4.6 ps, hold +3.3 ps; it missed
 by 103.6 ps on round 4), for both revisions.
 
-The base top's whole run with `--record` on round 5 ends in SIGNOFF FAIL
-(`runs/top-signoff.txt`) on levels alone: that check reads the partition's
-own sign-off report, and the partition's folder held its release run's
-failing report instead of a recorded pass. The other 26 checks pass or stand
-on 'tool:' rows: slack (54 of 54 items, setup +14.9 ps, hold +1.1 ps),
-clocks (port skew 46.1 ps against 50), electrical, routing, LVS, mutants,
-bench and goals pass; ir and drc stay open on their 'tool:' rows. For the
-M4.W.3 markers the evidence is in `runs/top-drc-m4w3.rst`; the own IR check
-passes on round 5 (1.06% VDD, 1.48% VSS against 1.8%).
+The base top's whole run with `--record` on round 5, repeated at commit
+`4f510f1` with the partition's recorded pass in its folder, ends in SIGNOFF
+OPEN (`runs/top-signoff.txt`): 27 checks pass, among them slack (54 of 54
+items, setup +14.9 ps at SS, hold +1.1 ps at FF), clocks (port skew 46.1 ps
+against 50), electrical, routing, LVS, levels, mutants, bench and goals. The
+two open checks, ir and drc, are 'tool:' rows of the pending list with the
+same figures as before. For the M4.W.3 markers the evidence is in
+`runs/top-drc-m4w3.rst`; the own IR check passes on round 5 (1.06% VDD,
+1.48% VSS against 1.8%). The top is therefore open only on 'tool:' rows and
+on the clock tree through both levels, which three attempts have missed.
 
 The stepping B top is the base top's layout with stepping B's partition
 (`make top-b-gds top-b-views`). Its whole run with `--record` on round 5 ends
@@ -100,8 +101,8 @@ items are 'tool:' rows on round 5.
 Open beyond sign-off: the clock tree through both levels (736.5 ps skew,
 892.1 ps insertion at SS against 100 and 600), after three attempts; what
 limits it is in `signoff/pending`. Scan flush and captures of both revisions
-pass on the round 5 netlists, the reset check, the own IR check and the SLVT
-share (0%) pass; idle power (1.6%) was last run on round 4. The
+pass on the round 5 netlists, the reset check, the own IR check, the SLVT
+share (0%) and idle power (1.6% of full load on round 5) pass. The
 hand-off of both revisions was built again on round 5 (`make handoff-base
 handoff-stepping-b`, after the partitions' recorded runs); `make release`
 was not run as a whole. The
