@@ -105,13 +105,16 @@ pass on the round 5 netlists, the reset check, the own IR check, the SLVT
 share (0%) and idle power (1.6% of full load on round 5) pass. The
 hand-off of both revisions was built again on round 5 (`make handoff-base
 handoff-stepping-b`, after the partitions' recorded runs); `make release`
-was not run as a whole. The
-partition's release runs (`--release` alone) of the previous round end in
-SIGNOFF FAIL on mutants alone, 25 of 30 at both revisions (85% needed): a
-release run counts the top bench alone, which does not reach the stat_idle
-mutant that the partition's own bench catches (`signoff/pending`,
-mutant_stat_idle). The top cannot pass a release run while its 'tool:' rows
-stay open.
+was not run as a whole, and a release from a clean checkout has not been
+made. `make release` now writes to folders of its own (`signoff-release`),
+so that the recorded reports stay in place. The partition's release run
+(`--release`, commit `5253b03`) ends in SIGNOFF FAIL on mutants alone, 25 of
+30 (85% needed), with the record check passing (`runs/partition-signoff.txt`);
+the stepping B partition's release run of the previous round gave 25 of 30
+too. A release run counts the top bench alone, which does not reach the
+stat_idle mutant that the partition's own bench catches, and the top's ports
+do not show it (`signoff/pending`, mutant_stat_idle). The top cannot pass a
+release run while its 'tool:' rows stay open.
 
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
