@@ -110,8 +110,8 @@ made. `make release` now writes to folders of its own (`signoff-release`),
 so that the recorded reports stay in place. The partition's release run
 (`--release`, commit `5253b03`) ends in SIGNOFF FAIL on mutants alone, 25 of
 30 (85% needed), with the record check passing (`runs/partition-signoff.txt`);
-the stepping B partition's release run of the previous round gave 25 of 30
-too. A release run counts the top bench alone, which does not reach the
+the stepping B partition's release run (commit `005300d`) gives 25 of 30
+too (`runs/partition-b-signoff.txt`). A release run counts the top bench alone, which does not reach the
 stat_idle mutant that the partition's own bench catches, and the top's ports
 do not show it (`signoff/pending`, mutant_stat_idle). The top cannot pass a
 release run while its 'tool:' rows stay open.
