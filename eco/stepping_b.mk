@@ -15,12 +15,20 @@ ECO_B_RTL_TOP       = $(call eco_b_files,$(RTL_TOP))
 
 .PHONY: eco-b-rtl eco-b-lint eco-b-tree eco-b-bench
 
-# Fresh copy of the frozen RTL with the patch applied
+# Copy of the frozen RTL with the patch applied. It is built beside the old
+# copy, which is replaced only when the content differs, so that a sign-off
+# run reading the old copy meanwhile is not disturbed.
+eco_b_replace = if diff -r -q $(ECO_B_DIR)/stage/$(1) $(ECO_B_DIR)/$(1) > /dev/null 2>&1; then \
+	  echo "$(ECO_B_DIR)/$(1) unchanged"; \
+	else rm -rf $(ECO_B_DIR)/$(1) && mv $(ECO_B_DIR)/stage/$(1) $(ECO_B_DIR)/$(1); fi
+
 eco-b-rtl:
-	rm -rf $(ECO_B_DIR)/rtl
-	mkdir -p $(ECO_B_DIR)
-	cp -r rtl $(ECO_B_DIR)/rtl
-	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_B_DIR) < $(ECO_B_PATCH)
+	rm -rf $(ECO_B_DIR)/stage
+	mkdir -p $(ECO_B_DIR)/stage
+	cp -r rtl $(ECO_B_DIR)/stage/rtl
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_B_DIR)/stage < $(ECO_B_PATCH)
+	$(call eco_b_replace,rtl)
+	rm -rf $(ECO_B_DIR)/stage
 
 # The root lint target on the patched files, at every bank count
 eco-b-lint: eco-b-rtl
@@ -32,10 +40,14 @@ eco-b-lint: eco-b-rtl
 # Fresh copies of the benches with the test patch, beside the patched RTL,
 # and the design lists that name them
 eco-b-tree: eco-b-rtl
-	rm -rf $(ECO_B_DIR)/tb $(ECO_B_DIR)/tests
-	cp -r tb $(ECO_B_DIR)/tb
-	cp -r tests $(ECO_B_DIR)/tests
-	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_B_DIR) < $(ECO_B_TB_PATCH)
+	rm -rf $(ECO_B_DIR)/stage
+	mkdir -p $(ECO_B_DIR)/stage
+	cp -r tb $(ECO_B_DIR)/stage/tb
+	cp -r tests $(ECO_B_DIR)/stage/tests
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_B_DIR)/stage < $(ECO_B_TB_PATCH)
+	$(call eco_b_replace,tb)
+	$(call eco_b_replace,tests)
+	rm -rf $(ECO_B_DIR)/stage
 	python3 eco/stepping_b/design_json.py $(ECO_B_DIR) design.json designs/izoard_partition.json
 
 # ---------------------------------------------------------------------------

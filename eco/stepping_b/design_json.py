@@ -43,7 +43,11 @@ def main(argv):
             sys.exit(f"FAIL design_json.py: {name} names files the tree lacks: {', '.join(missing[:4])}")
         target = pathlib.Path(tree) / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        target.write_text(json.dumps(design, indent=2) + "\n")
+        text = json.dumps(design, indent=2) + "\n"
+        if target.is_file() and target.read_text() == text:
+            print(f"design_json.py: {target} unchanged")
+            continue
+        target.write_text(text)
         print(f"design_json.py: {target}")
 
 
