@@ -57,6 +57,7 @@ Round 4, stepping B whole sign-off     top        sign-off         +15.1     0  
 Round 5, first chains                  top        ECO route        +20.3     0         -4.7      n/a       0        326,303      top-skew-round5.rst
 Round 5, flat-timing ECO               top        ECO route        +20.3     0         +10.0     n/a       0        326,303      top-skew-round5.rst
 Round 5, whole sign-off                top        sign-off         +14.9     0         +1.1      0         7,439    326,303      top-signoff.txt
+Round 5, stepping B whole sign-off     top        sign-off         +14.9     0         +1.1      0         7,439    326,303      top-b-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts

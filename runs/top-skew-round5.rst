@@ -168,7 +168,10 @@ items, and levels now passes:
 
 Both open checks are 'tool:' rows of the pending list. The stepping B top's
 repeat beside it was ended by the machine's memory limit in its drc check,
-after 28 checks had the same verdicts as before; it was started again alone.
+after 28 checks had the same verdicts as before. Started again at commit
+005300d with 9 jobs (8,172 s), it ends in SIGNOFF OPEN as well: 27 checks
+pass, levels included, and frozen, ir and drc stay on their 'tool:' rows
+(runs/top-b-signoff.txt).
 
 6 Open
 ======

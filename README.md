@@ -86,17 +86,12 @@ same figures as before. For the M4.W.3 markers the evidence is in
 on the clock tree through both levels, which three attempts have missed.
 
 The stepping B top is the base top's layout with stepping B's partition
-(`make top-b-gds top-b-views`). Its whole run with `--record` on round 5 ends
-the same way (`runs/top-b-signoff.txt`): SIGNOFF FAIL on levels alone, for
-the stepping B partition's release report; frozen, ir and drc stay open on
-their 'tool:' rows (frozen refuses a start equal to the final layout, which
-the stepping B top keeps by design). Both partitions' whole runs with
-`--record` were then repeated on the bench of commit `7215780` and end in
-SIGNOFF PASS again (`runs/partition-signoff.txt`,
-`runs/partition-b-signoff.txt`); levels alone (`--only levels`, its own
-`--out`) then passes at both tops on the same files. The whole top runs were
-not repeated after that, so neither top has a whole run whose only open
-items are 'tool:' rows on round 5.
+(`make top-b-gds top-b-views`). Its whole run with `--record` on round 5,
+repeated at commit `005300d` with the stepping B partition's recorded pass in
+its folder, ends in SIGNOFF OPEN as well (`runs/top-b-signoff.txt`): 27
+checks pass, levels, slack and clocks included, and frozen, ir and drc stay
+open on their 'tool:' rows (frozen refuses a start equal to the final layout,
+which the stepping B top keeps by design).
 
 Open beyond sign-off: the clock tree through both levels (736.5 ps skew,
 892.1 ps insertion at SS against 100 and 600), after three attempts; what
