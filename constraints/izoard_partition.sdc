@@ -84,3 +84,17 @@ set_input_delay {*}$outside -min 0 $data_inputs
 # Results, request credits, status and scan outputs to top registers
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# ===========================================================================
+# Shift to capture
+# ===========================================================================
+
+# The top's capture controller launches three clk_core edges after its first
+# synchronizer stage sees scan_en fall, so every scan enable and macro enable
+# must see the fall within 2 ns of the top's port. The partition takes 500 ps
+# of them after its pin. Scan flops and clock gates both name the pin SE.
+if {$sdc_mode eq "shift"} {
+  set scan_enable_pins [get_pins -quiet {*/SE */ce_in */we_in}]
+  set_max_delay [expr {$port_budget + 500}] -ignore_clock_latency \
+    -from [get_ports scan_en] -to $scan_enable_pins
+}

@@ -11,8 +11,8 @@ module izoard_partition
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]  scan_out,
@@ -163,10 +163,11 @@ module izoard_partition
     .bloom_skip        (event_bloom_skip)
   );
 
+  // Shift holds every macro, so the swept contents stay known for capture
   izoard_sram_256x64 u_bloom_sram (
     .clk          (clk_core),
-    .chip_enable  (bloom_chip_enable),
-    .write_enable (bloom_write_enable),
+    .chip_enable  (bloom_chip_enable && !scan_en),
+    .write_enable (bloom_write_enable && !scan_en),
     .address      (bloom_address),
     .write_data   (bloom_write_data),
     .read_data    (bloom_read_data)
@@ -251,8 +252,8 @@ module izoard_partition
 
     izoard_sram_256x128 u_sram (
       .clk          (clk_core),
-      .chip_enable  (sram_chip_enable),
-      .write_enable (sram_write_enable),
+      .chip_enable  (sram_chip_enable && !scan_en),
+      .write_enable (sram_write_enable && !scan_en),
       .address      (sram_address),
       .write_data   (sram_write_data),
       .read_data    (sram_read_data)

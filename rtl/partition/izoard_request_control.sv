@@ -51,6 +51,7 @@ module izoard_request_control
 
   logic                  drained;
   logic                  head_command;
+  logic                  head_coded;
   logic                  command_ready;
   logic                  clear_start;
   logic                  counters_done;
@@ -80,16 +81,20 @@ module izoard_request_control
   assign head_left    = head_type[0];
   assign head_command = head_type[1];
 
+  // Only type 2 carries a code; type 3 retires with no action
+  assign head_coded   = (head_type == REQ_COMMAND);
+
   // A row of the other side waits for the drain
   assign row_issue = !queue_empty && !head_command && !sweep && (head_left == side || drained) && row_accept;
 
   // Commands act once the pipeline has drained
   assign command_ready = !queue_empty && head_command && drained && !sweep;
-  assign clear_start   = command_ready && (head_row[7:0] == CMD_CLEAR);
-  assign response_push = command_ready && (head_row[7:0] == CMD_READ_COUNTERS) && response_room;
+  assign clear_start   = command_ready && head_coded && (head_row[7:0] == CMD_CLEAR);
+  assign response_push = command_ready && head_coded && (head_row[7:0] == CMD_READ_COUNTERS) && response_room;
   assign response_last = (response_index == 4'(PARTITION_COUNTERS - 1));
   assign counters_done = response_push && response_last;
-  assign command_done  = command_ready && (head_row[7:0] != CMD_CLEAR) && (head_row[7:0] != CMD_READ_COUNTERS);
+  assign command_done  = command_ready
+                      && (!head_coded || ((head_row[7:0] != CMD_CLEAR) && (head_row[7:0] != CMD_READ_COUNTERS)));
   assign sweep_end     = sweep && (sweep_address == 8'hff);
   assign counter_clear = clear_start;
 
