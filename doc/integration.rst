@@ -79,8 +79,8 @@ and longest paths over the slew at the pin.
 
 rst_n is asynchronous and active low, and must stay low for at least 4 cycles
 of a running clk_core in functional mode. After rst_n rises, every partition
-clears its tables, and in_ready rises once the sweep has ended (282 cycles in
-the reset check). A beat may be offered in the first cycle in which in_ready is
+clears its tables, and in_ready rises once the sweep has ended (282 cycles after
+the first rising edge of clk_core at which rst_n is high, in the reset check). A beat may be offered in the first cycle in which in_ready is
 high.
 
 3 Port timing
@@ -105,13 +105,15 @@ scan_in, scan_en, scan_out          3.0 ns in shift mode       South
 Scan is full mux-scan with chains that invert. The SRAM tables are not
 scanned, so the test starts with a functional reset: hold rst_n low for at
 least 4 cycles of clk_core with scan_mode low, release it and wait until
-in_ready is high, which marks the end of the table sweep. A pattern is then
-applied as follows.
+in_ready is high, which marks the end of the table sweep. The partitions hold
+their macros while scan_en is high, so the swept contents stay through every
+shift. A pattern is then applied as follows.
 
 1. Set scan_mode high and keep it high for the whole test.
 2. Raise scan_en and shift with scan_clk.
-3. Stop scan_clk, then lower scan_en. The block passes exactly two clk_core
-   pulses, launch and capture, to its registers.
+3. Stop scan_clk, then lower scan_en for at least 10 cycles of clk_core. The
+   block passes exactly two clk_core pulses, launch and capture, to its
+   registers, the capture pulse ending about 7 ns after scan_en falls.
 4. Raise scan_en and shift the response out with scan_clk.
 
 The block has 100 chains. Chains 10k to 10k + 9 run through partition

@@ -110,7 +110,7 @@ req_valid        in     1       Request valid, one cycle per request
 req_credit       out    1       One request credit returned
 req_type         in     2       0 right row, 1 left row, 2 command, 3 never sent
 req_hash         in     61      h[60:0] of the row's key; command: zero
-req_row_id       in     32      Row ID; command: code in [7:0]
+req_row_id       in     32      Row ID; command: code in [7:0], other bits ignored
 res_valid        out    1       Result valid, one cycle per result
 res_credit       in     1       One result credit returned
 res_type         out    2       0 emitted row, 1 right spill, 2 left spill, 3 response
@@ -133,7 +133,8 @@ CLEAR. A partition builds at half a row per cycle or more in each bank, since
 each right row takes one table access. In a response, only the counter value
 in res_hash[31:0] and the index and last bit of res_row_id are defined; the
 other bits are free. rst_n must be held low for at least 8 cycles, and the
-outputs are undefined while it is low.
+outputs are undefined while it is low. res_credit is taken from the third rising
+edge of clk_core at which rst_n is high. A pulse before that is lost.
 
 A request or result is sent only while the sender holds a credit, and the
 sender spends one credit per request or result. The top adds the partition
@@ -164,7 +165,7 @@ Full right bucket                              The right row is spilled and the 
 Flagged right bucket, left row, no match       Spilled, unless the Bloom filter gives a sure miss
 Full distinct bucket                           The left row is spilled
 Rows of both sides to one bank                 Never at once: the partition drains at each change of side
-Command right behind rows                      Acts after every earlier row of each partition; a partition's response follows its earlier results
+Command right behind rows                      Acts after every earlier row of each partition; a partition's response leaves its merge queue after its earlier results, so it transfers after the partition's earlier spills, while earlier row IDs can still wait on the egress lanes
 Two commands back to back                      In order, each after the other's effect
 Emission order across partitions and banks     Free
 Order of spills and emits of one partition     Free, since rows of different banks can finish out of ingress order

@@ -118,8 +118,9 @@ READ_COUNTERS makes each partition send its counters after its earlier results,
 on its own result link. The top samples its own counters two cycles after the
 command leaves the hash register (section 5). All response beats leave on the
 spill lane. A second READ_COUNTERS waits in the hash register until the spill
-lane has taken the last top response beat of the first one, and for two cycles
-more. The response beat format is given in the interface document.
+lane's first register has taken the last top response beat of the first one,
+which can be several cycles before that beat transfers at the spill port, and
+for two cycles more. The response beat format is given in the interface document.
 
 2.4 Clear sweep after reset
 ---------------------------
@@ -286,8 +287,11 @@ T6       Lane packing, output register
 
 The key-in to row-out latency is counted from the cycle in which a beat is
 transferred at the ingress port to the cycle in which its row ID is valid on an
-egress lane. The limit is 18 cycles without bank conflicts or back-pressure. The
-measured figure is in the README.
+egress lane, or on the spill lane for a spilled row. The limit is 18 cycles
+without bank conflicts or back-pressure. A partition takes one row per cycle,
+so a row that waits behind earlier rows of its beat at its partition's input
+takes one cycle more for each, as at a bank conflict. The measured figure is in
+the README.
 
 4.2 Partition queues
 --------------------
@@ -402,8 +406,10 @@ result credit loop with room for the wait for a lane. Each cycle the lane packer
 takes up to four emitted row IDs from the heads of different merge queues and
 puts them on lanes 0 upward. One spill or response beat per cycle leaves on the
 spill lane, taken round robin from the merge queue heads and the top's own
-responses. A merge queue is read in order, so a partition's response follows
-its earlier results.
+responses. A merge queue is read in order, so a partition's response leaves its
+merge queue after the partition's earlier results. It therefore transfers after
+the partition's earlier spills, while earlier row IDs of the partition can still
+wait for an egress lane (out_ready low).
 
 4.7 Column crossings
 --------------------
@@ -474,8 +480,10 @@ register, in cycle t, and taken by an input register of the counters in cycle
 t + 2. READ_COUNTERS samples the counters at the end of cycle t + 2, so the
 ingress counters hold every beat before the command and none after it, and the
 egress counters hold every transfer up to and including cycle t. READ_COUNTERS
-is counted after its own response, and CLEAR is not counted, so a READ_COUNTERS
-right after CLEAR reads zero in every top counter. CLEAR sets the counters to
+is counted at the edge at which it takes its sample, so its own response leaves
+it out, and a CLEAR right behind it clears that count even while the response
+still waits on the spill lane. CLEAR is not counted, so a READ_COUNTERS right
+after CLEAR reads zero in every top counter. CLEAR sets the counters to
 zero at the end of cycle t + 2. The egress counters then count the transfers
 from cycle t + 2 on, which can include rows of an earlier fragment.
 
@@ -502,7 +510,15 @@ scan_clk while scan_en is high. When scan_en falls, the capture clock
 controller passes exactly two clk_core pulses, launch and capture, through a
 clock gate, and then holds the gate closed until scan_en rises again. The tester
 stops scan_clk before it lowers scan_en, so the mux switches with both inputs
-quiet. The controller runs on clk_core straight from the port. Its flops, its
+quiet. The launch and capture rises come three and four clk_core edges after the
+controller's first synchronizer stage sees scan_en low, and the capture rise
+ends at the root about 7 ns after scan_en falls at the port, with the port wire
+and a late first stage counted. scan_en must therefore stay low for at least
+10 cycles of clk_core in each capture, or the mux can switch to the stopped
+scan_clk during the capture rise. Every scan flop, clock gate and macro enable
+must see the fall of scan_en before the launch rise reaches it. The shift
+constraints bound this path to 2 ns from the port, one cycle short of the
+launch. The controller runs on clk_core straight from the port. Its flops, its
 two-stage synchronizer of scan_en and its own reset synchronizer are kept off
 the scan chains, so the scanned reset synchronizer of the functional logic can
 not suppress the capture pulses.
@@ -590,7 +606,8 @@ partition sees at least 8 reset edges. Rows in flight when rst_n falls are
 lost, and no result of them appears after reset. in_ready, out_valid and
 spill_valid are low from the third rising edge of clk_core at which rst_n is
 low until the reset and the sweep have ended. Transfers in the cycles before
-that may be lost.
+that may be lost. A beat taken in those cycles is lost like the rows in flight,
+and no result of it appears after reset.
 
 6.4 Scan
 --------
@@ -620,7 +637,9 @@ The table banks and Bloom filters are not scanned, and some clock gate enables
 follow their read data. Their contents must therefore be known before the
 first pattern: the tester applies rst_n in functional mode and waits until
 in_ready is high, which the clear sweep of section 2.4 sets once every word
-is cleared, before it raises scan_mode.
+is cleared, before it raises scan_mode. While scan_en is high every partition
+holds the chip enable and write enable of each macro low, so no shift writes a
+macro and the swept words stay in place for every pattern.
 
 7 Floorplan
 ===========
