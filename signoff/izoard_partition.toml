@@ -60,13 +60,14 @@ load_ff   = 10
 # ---------------------------------------------------------------------------
 
 # The partition's own bench checks its ports where the top's bench cannot
-# reach them: stat_idle, credit timing around a CLEAR, and the build rate in
-# every bank.
+# reach them: stat_idle, credit timing around a CLEAR, the build rate in
+# every bank, and requests of type 3.
 [[extra_bench]]
 top      = "izoard_partition_tb"
 files    = ["tests/partition/izoard_partition_tb_pkg.sv", "tests/partition/izoard_partition_tb.sv"]
 plusargs = ["+test=idle +seed=1", "+test=flood +seed=2", "+test=flood +seed=3", "+test=rate +seed=4",
-            "+test=random +seed=5", "+test=random +seed=6", "+test=reset +seed=7"]
+            "+test=random +seed=5", "+test=random +seed=6", "+test=reset +seed=7",
+            "+test=type3 +seed=8"]
 
 # ---------------------------------------------------------------------------
 # Macros

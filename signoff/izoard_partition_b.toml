@@ -88,7 +88,8 @@ files    = ["build/eco-b/tests/partition/izoard_partition_tb_pkg.sv", "build/eco
 plusargs = ["+test=idle +seed=1", "+test=flood +seed=2", "+test=flood +seed=3", "+test=rate +seed=4",
             "+test=random +seed=5", "+test=random +seed=6", "+test=reset +seed=7",
             "+test=fair +seed=8", "+test=fair +seed=9", "+test=limit +seed=10",
-            "+test=timed +seed=11", "+test=timed +seed=12"]
+            "+test=timed +seed=11", "+test=timed +seed=12",
+            "+test=type3 +seed=13"]
 
 # ---------------------------------------------------------------------------
 # Macros

@@ -1,7 +1,7 @@
 diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_partition_tb.sv
 --- a/tests/partition/izoard_partition_tb.sv
 +++ b/tests/partition/izoard_partition_tb.sv
-@@ -75,9 +75,11 @@
+@@ -79,9 +79,11 @@
    int unsigned  seed        = 1;
    longint       cycle_limit = 100000;
    int           rounds      = 6;
@@ -15,7 +15,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
  
    initial begin
      if (!$value$plusargs("period_ns=%f", period_ns)) begin
-@@ -185,6 +187,7 @@
+@@ -189,6 +191,7 @@
        if (!in_reset) begin
          in_reset = 1'b1;
          model.reset();
@@ -23,7 +23,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
          request_queue.delete();
          clear_index.delete();
          clear_cycle.delete();
-@@ -256,6 +259,7 @@
+@@ -260,6 +263,7 @@
          model.receive(res_type, res_hash, res_row_id);
          credits_to_return++;
        end
@@ -31,7 +31,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
  
        // stat_idle, low while a request credit or a result is owed
        busy = (sent_history[slot(cycle - IDLE_LAG)] > credit_history[slot(cycle - 1)])
-@@ -285,6 +289,7 @@
+@@ -289,6 +293,7 @@
          res_credit <= 1'b1;
          credits_to_return--;
          given_total++;
@@ -39,7 +39,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
        end else begin
          res_credit <= 1'b0;
        end
-@@ -303,6 +308,7 @@
+@@ -307,6 +312,7 @@
            clear_cycle.push_back(cycle + 1);
          end
          model.process(request);
@@ -47,7 +47,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
          created_total += longint'(model.owed()) - owed_before;
          hold = IDLE_LAG;
          if (request.kind == REQUEST_RIGHT && longint'(model.counter[RIGHT_INSERTED]) == inserted_before + 1) begin
-@@ -335,6 +341,8 @@
+@@ -339,6 +345,8 @@
        if ((busy || request_queue.size() != 0 || !model.idle()) && cycle - last_activity > STALL_LIMIT) begin
          finish_run("stall");
        end
@@ -56,7 +56,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
      end
  
      sent_history[slot(cycle)]     = sent_total;
-@@ -640,7 +648,7 @@
+@@ -644,7 +652,7 @@
  
    // Random mix over a few banks and buckets, with commands, gaps, side
    // changes and held result credits
@@ -65,7 +65,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
      logic [60:0] keys [$];
      logic [60:0] key;
      int          banks;
-@@ -656,7 +664,7 @@
+@@ -660,7 +668,7 @@
        if (rng.chance(8)) begin
          side = side == REQUEST_RIGHT ? REQUEST_LEFT : REQUEST_RIGHT;
        end
@@ -74,7 +74,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
        if (pick < 6) begin
          push_command(CODE_CLEAR);
        end else if (pick < 20) begin
-@@ -721,6 +729,252 @@
+@@ -777,6 +785,252 @@
    endtask
  
    // =========================================================================
@@ -327,7 +327,7 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
    // Run
    // =========================================================================
  
-@@ -734,8 +988,12 @@
+@@ -790,8 +1044,12 @@
      if (!$value$plusargs("rounds=%d", rounds)) begin
        rounds = 6;
      end
@@ -342,10 +342,10 @@ diff -ruN a/tests/partition/izoard_partition_tb.sv b/tests/partition/izoard_part
  
      apply_reset(12);
      case (test_name)
-@@ -744,6 +1002,9 @@
-       "rate":   test_rate();
+@@ -801,6 +1059,9 @@
        "random": test_random();
        "reset":  test_reset();
+       "type3":  test_type3();
 +      "fair":   test_fair(rounds);
 +      "limit":  test_limit();
 +      "timed":  test_timed();

@@ -70,6 +70,10 @@ module izoard_partition_tb;
   // stat_idle shows P7 one cycle later, nine cycles after the drive.
   localparam longint INSERT_LAG   = 9;
 
+  // A command with no action returns its credit once the two rows ahead of
+  // it are done, far sooner than a sweep
+  localparam longint NO_ACTION_LIMIT = 64;
+
   real          period_ns   = 1.0;
   string        test_name   = "idle";
   int unsigned  seed        = 1;
@@ -720,6 +724,58 @@ module izoard_partition_tb;
     end
   endtask
 
+  // Type 3 requests with the codes of CLEAR, READ_COUNTERS and others, alone
+  // and back to back, between a right row and a left row and their repeats.
+  // Each must retire with no action once the rows before it are done
+  // (Izoard-AJF Interface, section 2 Partition ports).
+  task automatic test_type3();
+    logic [7:0]  codes [5][$];
+    logic [60:0] right_key;
+    logic [60:0] left_key;
+    int          first;
+    longint      sent;
+
+    codes[0] = {8'h00};
+    codes[1] = {CODE_CLEAR};
+    codes[2] = {CODE_READ_COUNTERS};
+    codes[3] = {8'h5a};
+    codes[4] = {8'h00, CODE_CLEAR, CODE_READ_COUNTERS, 8'h5a};
+
+    drain("reset sweep");
+    for (int round = 0; round < 5; round++) begin
+      right_key = make_hash(round, 20 + round, random_quotient());
+      left_key  = make_hash(BANKS - 1 - round, 40 + round, random_quotient());
+      first     = requests_sent + 2;
+      push_row(REQUEST_RIGHT, right_key);
+      push_row(REQUEST_LEFT, left_key);
+      for (int i = 0; i < codes[round].size(); i++) begin
+        push_request(REQUEST_UNUSED, '0, {24'd0, codes[round][i]});
+      end
+      push_row(REQUEST_RIGHT, right_key);
+      push_row(REQUEST_LEFT, left_key);
+
+      // Credits come back in order, so a sweep would hold them 256 cycles
+      for (int i = 0; i < codes[round].size(); i++) begin
+        while (requests_sent <= first + i) begin
+          tick(1);
+        end
+        sent = cycle;
+        while (credits_received - REQUEST_LIMIT <= first + i && cycle - sent <= 2 * SWEEP_CYCLES) begin
+          tick(1);
+        end
+        $display("type 3 code %02h: credit %0d cycles after the request", codes[round][i], cycle - sent);
+        if (cycle - sent > NO_ACTION_LIMIT) begin
+          fail($sformatf("type 3 code %02h: credit %0d cycles after the request, beyond %0d",
+                         codes[round][i], cycle - sent, NO_ACTION_LIMIT));
+        end
+      end
+      drain($sformatf("type 3 round %0d", round));
+    end
+
+    push_command(CODE_READ_COUNTERS);
+    drain("type 3 counters");
+  endtask
+
   // =========================================================================
   // Run
   // =========================================================================
@@ -744,6 +800,7 @@ module izoard_partition_tb;
       "rate":   test_rate();
       "random": test_random();
       "reset":  test_reset();
+      "type3":  test_type3();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
