@@ -240,10 +240,10 @@ eco-b-equivalence: eco-b-rtl $(ECO_B_PARTITION)/final.odb
 	  EQ_RUN=$(ECO_B_DIR)/eq_partition
 
 # Scan flush through every chain of the ECO netlist, the changed ones
-# among them
+# among them, and the macro hold through a random load
 .PHONY: eco-b-scan
 eco-b-scan: $(ECO_B_PARTITION)/final.odb
-	$(MAKE) scan-sim-partition SCAN_SIM_DIR=$(ECO_B_DIR)/scan \
+	$(MAKE) scan-sim-partition scan-sim-partition-hold SCAN_SIM_DIR=$(ECO_B_DIR)/scan \
 	  SCAN_PARTITION_NETLIST=$(ECO_B_PARTITION)/final.v \
 	  SCAN_PARTITION_CHAINS=$(ECO_B_PARTITION)/scan_chains.txt
 

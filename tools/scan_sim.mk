@@ -40,8 +40,8 @@ $(SCAN_SIM_DIR)/cells.v: $(SCAN_CELL_LIBS)
 # Runs
 # ---------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-partition scan-sim-top
-scan-sim: scan-sim-partition scan-sim-top
+.PHONY: scan-sim scan-sim-partition scan-sim-partition-hold scan-sim-top
+scan-sim: scan-sim-partition scan-sim-partition-hold scan-sim-top
 
 scan-sim-partition: $(SCAN_SIM_DIR)/cells.v
 	@test -f "$(SCAN_PARTITION_NETLIST)" || { echo "scan: no netlist $(SCAN_PARTITION_NETLIST)"; exit 1; }
@@ -49,6 +49,14 @@ scan-sim-partition: $(SCAN_SIM_DIR)/cells.v
 	poppy sim --threads $(SCAN_THREADS) -nospecify --timescale 1ns/1ps +incdir+tb/scan $(SCAN_SIM_DIR)/cells.v tb/scan/scan_cells.sv $(SCAN_MACROS) \
 	  $(SCAN_PARTITION_NETLIST) tb/scan/scan_partition_tb.sv --top scan_partition_tb --seed $(SCAN_SEED) \
 	  +chains=$(SCAN_PARTITION_CHAINS)
+
+# Reset and sweep on clk_core, a random load, then every macro word compared
+scan-sim-partition-hold: $(SCAN_SIM_DIR)/cells.v
+	@test -f "$(SCAN_PARTITION_NETLIST)" || { echo "scan: no netlist $(SCAN_PARTITION_NETLIST)"; exit 1; }
+	@test -f "$(SCAN_PARTITION_CHAINS)" || { echo "scan: no chain list $(SCAN_PARTITION_CHAINS)"; exit 1; }
+	poppy sim --threads $(SCAN_THREADS) -nospecify --timescale 1ns/1ps +incdir+tb/scan $(SCAN_SIM_DIR)/cells.v tb/scan/scan_cells.sv $(SCAN_MACROS) \
+	  $(SCAN_PARTITION_NETLIST) tb/scan/scan_partition_tb.sv --top scan_partition_tb --seed $(SCAN_SEED) \
+	  +chains=$(SCAN_PARTITION_CHAINS) +test=hold
 
 scan-sim-top: $(SCAN_SIM_DIR)/cells.v
 	@for file in $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS); do \
