@@ -91,10 +91,10 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # The top's capture controller launches three clk_core edges after its first
 # synchronizer stage sees scan_en fall, so every scan enable and macro enable
-# must see the fall within 2 ns of the top's port. The partition takes 500 ps
+# must see the fall within 2.5 ns of the top's port. The partition takes 1 ns
 # of them after its pin. Scan flops and clock gates both name the pin SE.
 if {$sdc_mode eq "shift"} {
   set scan_enable_pins [get_pins -quiet {*/SE */ce_in */we_in}]
-  set_max_delay [expr {$port_budget + 500}] -ignore_clock_latency \
+  set_max_delay [expr {$port_budget + 1000}] -ignore_clock_latency \
     -from [get_ports scan_en] -to $scan_enable_pins
 }

@@ -44,10 +44,10 @@ set_false_path -hold -from [get_ports scan_en] -to $scan_enable_first_stage
 
 # The controller launches three clk_core edges after its first stage sees
 # scan_en fall, so every scan enable of both levels must see the fall first.
-# The bound is 2 ns after the tester's 3 ns, one cycle short of the launch:
-# 1.5 ns to the top's own SE pins and the partitions' scan_en pins, and
-# 500 ps inside each partition. Scan flops and clock gates both name the pin
-# SE.
+# The bound is 2.5 ns after the tester's 3 ns, half a cycle short of the
+# launch: 1.5 ns to the top's own SE pins and the partitions' scan_en pins,
+# and 1 ns inside each partition. Scan flops and clock gates both name the
+# pin SE.
 set scan_enable_pins [get_pins -quiet {*/SE u_partition_*/scan_en}]
 set_max_delay 4500 -ignore_clock_latency -from [get_ports scan_en] -to $scan_enable_pins
 

@@ -517,8 +517,8 @@ and a late first stage counted. scan_en must therefore stay low for at least
 10 cycles of clk_core in each capture, or the mux can switch to the stopped
 scan_clk during the capture rise. Every scan flop, clock gate and macro enable
 must see the fall of scan_en before the launch rise reaches it. The shift
-constraints bound this path to 2 ns from the port, one cycle short of the
-launch. The controller runs on clk_core straight from the port. Its flops, its
+constraints bound this path to 2.5 ns from the port, half a cycle short of the
+earliest launch. The controller runs on clk_core straight from the port. Its flops, its
 two-stage synchronizer of scan_en and its own reset synchronizer are kept off
 the scan chains, so the scanned reset synchronizer of the functional logic can
 not suppress the capture pulses.

@@ -122,11 +122,11 @@ def flat_timing(work, timer_output, timer_exit=0):
 def test_flat_timing_passes(tmp_path):
     status, output = flat_timing(tmp_path, "timing_good.txt")
     assert status == 0, output
-    assert output.count("PASS") == 8
+    assert output.count("PASS") == 10
 
 
 @pytest.mark.parametrize("timer_output", ["timing_hold.txt", "timing_untimed.txt", "timing_error.txt",
-                                          "timing_garbled.txt"])
+                                          "timing_garbled.txt", "timing_scan_enable.txt"])
 def test_flat_timing_fails(tmp_path, timer_output):
     status, output = flat_timing(tmp_path, timer_output)
     assert status == 1, output

@@ -40,6 +40,13 @@ def main():
                     print(f"{'PASS' if passed else 'FAIL'}  flat_timing {mode} {corner} {side}: "
                           f"worst slack {wns:.1f} ps, total negative {tns:.1f} ps")
                     print(f"FIGURE flat_{side}_slack_{mode}_{corner}_ps {wns:.1f}")
+                if mode == "shift":
+                    wns = sta_session.number(results, "scan_enable_wns_ps", name)
+                    passed = wns >= 0.0
+                    failed |= not passed
+                    print(f"{'PASS' if passed else 'FAIL'}  flat_timing {mode} {corner} scan enable fall: "
+                          f"worst slack {wns:.1f} ps against 2.5 ns from the port")
+                    print(f"FIGURE flat_scan_enable_slack_{corner}_ps {wns:.1f}")
     except InputError as error:
         print(f"FAIL  flat_timing: {error}")
         return 1
