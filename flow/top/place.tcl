@@ -141,7 +141,11 @@ foreach cell [concat $chain $enable_cells] {
   [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
 }
 
-global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+# The placer keeps the netlist as it is. Its own buffering at 0.3 overflow
+# made the timed pass diverge (wire length from 2.1 to 12 million um within
+# 40 iterations), and the repair below buffers the placed cells instead.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding
 remove_column_fences
 
 # ---------------------------------------------------------------------------
