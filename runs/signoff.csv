@@ -52,18 +52,19 @@ izoard_partition,bench_idle_start_ns,3605
 izoard_partition,bench_latency_cycles,17
 izoard_partition,bench_overload_spills_per_cycle,0.4001
 izoard_partition,bench_probe_rows_per_cycle,4
-izoard_partition,cell_area_um2,6495.13
+izoard_partition,cell_area_um2,6473.27
 izoard_partition,core_area_um2,33205.2
 izoard_partition,die_area_um2,33997.1
-izoard_partition,excepted_endpoints,0
-izoard_partition,exceptions,1
-izoard_partition,hold_slack_ns,0.002611
+izoard_partition,excepted_endpoints,10300
+izoard_partition,exceptions,2
+izoard_partition,hold_slack_ns,0.009795
+izoard_partition,max_delays_ns,4
 izoard_partition,period_ns,1
-izoard_partition,power_mw,64.1224
-izoard_partition,setup_slack_ns,0.065715
-izoard_partition,synth_cells,24469
+izoard_partition,power_mw,64.1598
+izoard_partition,setup_slack_ns,0.083185
+izoard_partition,synth_cells,24514
 izoard_partition,timed_endpoints,73537
-izoard_partition,wire_length_um,417293
+izoard_partition,wire_length_um,421253
 izoard_partition_b,bench_all_emitted_rows_per_cycle,4
 izoard_partition_b,bench_busy_end_ns,3320.5
 izoard_partition_b,bench_busy_start_ns,1921.5
@@ -73,16 +74,17 @@ izoard_partition_b,bench_idle_start_ns,3605
 izoard_partition_b,bench_latency_cycles,17
 izoard_partition_b,bench_overload_spills_per_cycle,0.4001
 izoard_partition_b,bench_probe_rows_per_cycle,4
-izoard_partition_b,cell_area_um2,6510.63
+izoard_partition_b,cell_area_um2,6488.97
 izoard_partition_b,core_area_um2,33205.2
 izoard_partition_b,die_area_um2,33997.1
-izoard_partition_b,eco_cells,196
-izoard_partition_b,excepted_endpoints,0
-izoard_partition_b,exceptions,1
-izoard_partition_b,hold_slack_ns,0.002208
+izoard_partition_b,eco_cells,181
+izoard_partition_b,excepted_endpoints,10308
+izoard_partition_b,exceptions,2
+izoard_partition_b,hold_slack_ns,0.008606
+izoard_partition_b,max_delays_ns,4
 izoard_partition_b,period_ns,1
-izoard_partition_b,power_mw,64.149
-izoard_partition_b,setup_slack_ns,0.023113
-izoard_partition_b,synth_cells,24446
+izoard_partition_b,power_mw,64.1857
+izoard_partition_b,setup_slack_ns,0.027139
+izoard_partition_b,synth_cells,24564
 izoard_partition_b,timed_endpoints,73593
-izoard_partition_b,wire_length_um,420075
+izoard_partition_b,wire_length_um,423649
