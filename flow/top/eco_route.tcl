@@ -2,7 +2,8 @@
 # eco_route.tcl  Legalize and route again what a routed-top ECO changed
 # ===========================================================================
 
-# Shared by the last repair (fix.tcl) and the flat-timing ECO (skew.tcl).
+# Shared by the last repair (fix.tcl) and the round 5 flat-timing ECO
+# (skew.tcl, outside the build).
 # Each ECO takes the fillers out, notes every net's pins and every placed
 # cell's size, edits the netlist between eco_begin and eco_end, and leaves
 # the rest of the layout as it was: only new cells and cells of a new size

@@ -131,6 +131,5 @@ eco_end fix $build_dir/reports/7_2_fix_drc.rpt
 # Result
 # ---------------------------------------------------------------------------
 
-# The flat-timing ECO (skew.tcl) takes this database and writes the final
-# files.
+# write.tcl takes this database and writes the final files.
 write_db $build_dir/7_2_fix.odb
