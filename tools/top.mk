@@ -49,7 +49,7 @@ top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
 top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl tools/hooks/repair_effort.tcl
 top_inputs_fix       := $(TOP_DIR)/7_1_repair.odb $(TOP_DIR)/repair/final.spef $(TOP_FLOW)/fix.tcl \
                         $(TOP_FLOW)/eco_route.tcl tools/hooks/repair_effort.tcl
-top_inputs_skew      := $(TOP_DIR)/7_2_fix.odb $(TOP_FLOW)/skew.tcl $(TOP_FLOW)/eco_route.tcl
+top_inputs_write     := $(TOP_DIR)/7_2_fix.odb $(TOP_FLOW)/write.tcl
 top_inputs_gds       := $(TOP_DIR)/7_eco.odb flow/partition/gds.py flow/reports/gds_vias.py
 top_inputs_picture   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
 top_inputs_columns   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
@@ -61,7 +61,7 @@ top_inputs_clock     := $(TOP_DIR)/7_eco.odb flow/partition/picture_clock.tcl fl
 # stamp
 top_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 
-TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix skew
+TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix write
 
 $(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
 	@$(call content_stamp,$@,$(top_inputs_synth) $(PARTITION_LIB),\
@@ -138,7 +138,7 @@ top_db_route     := 5_route
 top_db_final     := 6_final
 top_db_eco       := 7_1_repair
 top_db_fix       := 7_2_fix
-top_db_skew      := 7_eco
+top_db_write     := 7_eco
 
 # The repair ECO and the last repair also read the router's repair
 # settings, and the last repair sign-off's parasitics of the repaired layout
@@ -164,9 +164,10 @@ top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 
 # The repair ECO on the routed top, OpenROAD's extraction of its layout,
-# the last repair on that, and the flat-timing ECO, which writes the final
+# the last repair on that, and the write stage, which writes the final
 # DEF, netlist and SPEF that the GDS, the pictures, sign-off and the own
-# checks take. OpenROAD
+# checks take. The round 5 flat-timing ECO (flow/top/skew.tcl) names cells
+# of that layout and is outside the build. OpenROAD
 # reads the DEF, since it cannot read the router's database.
 $(TOP_DIR)/repair/final.spef: $(TOP_DIR)/7_1_repair.odb $(TOP_FLOW)/extract.tcl
 	rm -f $@
