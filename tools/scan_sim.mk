@@ -14,9 +14,9 @@ SCAN_TOP_THREADS ?= 1
 SCAN_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 SCAN_NLDM      = $(SCAN_PLATFORM)/lib/NLDM
 
-SCAN_PARTITION_NETLIST ?= build/partition/place.v
+SCAN_PARTITION_NETLIST ?= build/partition/final.v
 SCAN_PARTITION_CHAINS  ?= build/partition/scan_chains.txt
-SCAN_TOP_NETLIST       ?= build/top/place.v
+SCAN_TOP_NETLIST       ?= build/top/final.v
 SCAN_TOP_CHAINS        ?= build/top/scan_chains.txt
 
 SCAN_CELL_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,\
