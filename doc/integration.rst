@@ -47,34 +47,31 @@ levels: skew at most 100 ps and insertion delay at most 600 ps at every
 corner. The specification (6.1) budgets 190 ps from the port to the partition
 root gates, 140 ps from the gates to the partition pins and 250 ps inside a
 partition. The project's clock tree script measures the arrival at every
-register of both levels. Its figures at SS on the round 5 layout
-(runs/top-skew-round5.rst), which does not meet the targets yet, are listed
-below.
+register of both levels. Its figures at SS on the present layout, which does
+not meet the targets yet, are listed below.
 
 ===========================================  ==================  ==================
-Figure at SS                                 Target              Round 5 layout
+Figure at SS                                 Target              Present layout
 ===========================================  ==================  ==================
-Top registers                                one window          95.8 to 781.3 ps
-Partition registers, all eight copies        one window          646.4 to 832.3 ps
-Skew, both levels                            100 ps              736.5 ps
-Insertion, both levels                       600 ps              892.1 ps
+Top registers                                one window          93.6 to 726.0 ps
+Partition registers, all eight copies        one window          671.5 to 785.6 ps
+Skew, both levels                            100 ps              692.0 ps
+Insertion, both levels                       600 ps              844.6 ps
 ===========================================  ==================  ==================
 
 The earliest top registers are the capture clock controller's, which take
-clk_core from the port. The latest are the input banks of the g_merge[0] and
-g_merge[4] queues and g_link[3]'s credit register, whose clocks the top's
-flat-timing ECO delays by about 65 to 130 ps at SS (useful skew), since the far
-partitions launch their result and credit links 35 to 70 ps later in the
-flat netlist than their views give; with it, flat timing across both levels
-passes in every mode at SS and FF. At FF the skew is 479.9 ps and the insertion 587.3 ps.
-With the stepping B partition the figures are 737.1 / 892.6 ps at SS. The
-top's registers on port paths (1,399, the scan ports and the reset aside) are
-held within 50 ps of the mean clock arrival of all registers by sign-off's
-clocks check: the repair ECO delays the clock leaves of the east column's
-output and ready-input registers.
+clk_core from the port. At FF the skew is 437.2 ps and the insertion 540.5 ps.
+With the stepping B partition the figures are 694.5 / 847.1 ps at SS. The far
+partitions launch their result and credit links later in the flat netlist than
+their views give, so flat timing across both levels misses setup by 62.1 ps at
+SS into the g_merge[0] and g_merge[4] input registers and g_link[3]'s credit
+register; the top's own timing meets. The top's registers on port paths (1,399,
+the scan ports and the reset aside) are held within 50 ps of the mean clock
+arrival of all registers by sign-off's clocks check: the repair ECO delays the
+clock leaves of the early port registers.
 
-The partition alone, with its own clock pin as the root, has 237 ps of
-insertion and 57.6 ps of skew at SS. Its timing views give the tree's shortest
+The partition alone, with its own clock pin as the root, has 257.7 ps of
+insertion and 51.7 ps of skew at SS. Its timing views give the tree's shortest
 and longest paths over the slew at the pin.
 
 rst_n is asynchronous and active low, and must stay low for at least 4 cycles
