@@ -58,6 +58,12 @@ Round 5, first chains                  top        ECO route        +20.3     0  
 Round 5, flat-timing ECO               top        ECO route        +20.3     0         +10.0     n/a       0        326,303      top-skew-round5.rst
 Round 5, whole sign-off                top        sign-off         +14.9     0         +1.1      0         7,439    326,303      top-signoff.txt
 Round 5, stepping B whole sign-off     top        sign-off         +14.9     0         +1.1      0         7,439    326,303      top-b-signoff.txt
+Repaired RTL, partition                partition  sign-off         +83.2     0         +9.8      0         0        33,997       partition-signoff.txt
+Repaired RTL, stepping B ECO           partition  sign-off         +27.1     0         +8.6      n/a       0        33,997       partition-b-signoff.txt
+Repaired RTL, top, stock placement     top        global route     -543.2    -1.85     n/a       5,651     n/a      326,303      partition-repair.rst
+Top placement keeps the netlist        top        ECO route        +27.5     0         +9.8      0         0        326,303      partition-repair.rst
+Repaired RTL, top whole sign-off       top        sign-off         -1,215.3  -9,950    +2.4      0         7,071    326,303      top-signoff.txt
+Repaired RTL, stepping B top           top        sign-off         -1,215.3  -9,950    +2.4      0         7,071    326,303      top-b-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
@@ -66,5 +72,5 @@ Round 5, stepping B whole sign-off     top        sign-off         +14.9     0  
 partition-signoff.txt holds the verdict lines of the partition's whole
 sign-off runs on the routed layout above, partition-b-signoff.txt those of
 the stepping B partition, top-signoff.txt those of the top's whole runs on
-its routed layouts from commit f4dbaa0 to round 5 (commit 55a6489), newest
+its routed layouts from commit f4dbaa0 to the layout of commit 0a421e7, newest
 first, and top-b-signoff.txt those of the stepping B top.

@@ -8,7 +8,7 @@ top level (`izoard`) holding eight copies of one hardened partition
 (`izoard_partition`), each with eight 256x128 table banks and a 256x64 Bloom
 filter, 72 SRAM macros in all.
 
-![Top of commit 55a6489 (round 5), placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
+![Top of commit 0a421e7, placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
 
 Placement and clock tree pictures of both levels are in `runs/`
 (`top-placement.png`, `top-clock.png`, `top-final.png`,
@@ -16,101 +16,90 @@ Placement and clock tree pictures of both levels are in `runs/`
 
 ## Targets and results
 
-The partition's figures come from its whole sign-off run with `--record` on
-the layout built by commit `5b43123` with the bench of commit `c137b4b`,
-repeated on the same flow rebuilt on a new build machine and again with the
-bench of commit `7215780`, with the same figures
-(`runs/partition-signoff.txt`). The top's come from the round 5 layout built
-by commit `55a6489` (`runs/top-skew-round5.rst`), from the whole sign-off runs
-with `--record` of the base top and the stepping B top on that layout
-(`runs/top-signoff.txt`, `runs/top-b-signoff.txt`) and from the project's own
-checks on the same netlists. Stepping B's partition figures come from its whole
-runs with `--record` on the ECO of commit `3bd706e`, the latest with the
-bench of commit `7215780` (`runs/partition-b-signoff.txt`). Recorded figures are in `runs/signoff.csv`.
-Figures that rest on the typical-only SRAM views are estimates.
+Every figure below comes from the layouts built from the repaired partition
+RTL (command decode, macro hold in shift, scan_en bound;
+`runs/partition-repair.rst`): the partition and the stepping B ECO built by
+commit `fa22bc7`, and the top built by commit `0a421e7` on those views. The
+partition figures come from the whole sign-off runs with `--record` of both
+partition revisions (`runs/partition-signoff.txt`,
+`runs/partition-b-signoff.txt`), the top figures from the whole runs with
+`--record` of the base top and the stepping B top (`runs/top-signoff.txt`,
+`runs/top-b-signoff.txt`) and from the project's own checks on the same
+netlists. Recorded figures are in `runs/signoff.csv`. Figures that rest on
+the typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +65.7 ps (stepping B +23.1 ps) | +14.9 ps (g_link[7] request link); stepping B top the same | sign-off slack |
-| Hold slack at FF | >= 0 | +2.6 ps (stepping B +2.2 ps) | +1.1 ps in func, capture and shift (a scan input of the delayed g_merge[0] input bank) | sign-off slack |
-| Setup and hold, flat across both levels | >= 0 | | pass in func, capture and shift: setup +4.6 ps at SS, hold +11.4 ps at SS and +3.3 ps at FF (round 5; stepping B passes too) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | +14.9 ps in func and capture; stepping B top the same | sign-off slack |
+| Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +2.4 ps in func, capture and shift | sign-off slack |
+| scan_en fall to every scan and macro enable, shift | 1 ns in a partition, 1.5 ns at the top, 2.5 ns through both, after the tester's 3 ns | +355.4 ps at SS (stepping B +354.7 ps) | -1,215.3 ps at SS to the east column's SE pins (open), partitions' pins +59.1 ps in the flow's timer; -254.0 ps at SS through both levels (open) | sign-off slack; own flat timing script |
+| Setup and hold, flat across both levels | >= 0 | | setup -62.1 ps at SS in func and capture (open: g_merge[0] and g_merge[4] input registers, g_link[3]'s credit register, six clock gate enables), hold +9.8 ps at FF | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 57.6 / 237 ps, partition alone | 736.5 / 892.1 ps at SS through both levels (open after three attempts; stepping B 737.1 / 892.6 ps) | partition sign-off clocks; own clock tree script |
-| Port registers' clock skew | <= 50 ps | 34.2 ps | pass (sign-off clocks, both top runs) | sign-off clocks |
-| SLVT share of cells | <= 25% | 11.4% | 0% | own SLVT script, routed layouts |
-| Idle power / full load | <= 15% | 1.6% for the whole block (1.854 of 117.760 mW standard-cell power, round 5) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.42% | own check 1.06% VDD, 1.48% VSS (passes, round 5); sign-off 6.88% / 7.26% on rounds 4 and 5, which draws each partition's current at one node (open, tool); both levels together 1.41% / 1.68% against 2.5% | sign-off ir; own IR script |
+| Clock skew / insertion | <= 100 / 600 ps | 51.7 / 257.7 ps, partition alone | 692.0 / 844.6 ps at SS through both levels (open; 437.2 / 540.5 ps at FF) | partition sign-off clocks; own clock tree script |
+| Port registers' clock skew | <= 50 ps | 16.6 ps | 23.8 ps (sign-off clocks, both top runs) | sign-off clocks |
+| SLVT share of cells | <= 25% | 13.6% | 0% | own SLVT script, routed layouts |
+| Idle power / full load | <= 15% | 1.6% for the whole block (1.913 of 116.463 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
+| Static IR drop | 0.7% / 1.8% | 0.43% | own check 1.03% VDD, 1.36% VSS (passes); sign-off 6.89% / 7.27%, which draws each partition's current at one node (open, tool); both levels together 1.46% / 1.79% against 2.5% | sign-off ir; own IR script |
 | Slew and load | limits of the cells | pass | pass at every corner | sign-off electrical |
-| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,457 | 43,303 | sign-off size |
-| Utilization at floorplan / final | 52% | 52.0% / 55.5% | | own utilization script |
+| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,514 | 43,409 | sign-off size |
+| Utilization at floorplan / final | 52% | 52.0% / 55.4% | | own utilization script |
 | Die area | 34,000 / 326,400 um2 | 33,997 | 326,303 | sign-off goals |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,439 M4.W.3 markers on rounds 4 and 5 on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
-| Stepping B ECO, cells added and moved | <= 400 | 196 (174 added, 22 moved) | | sign-off goals |
-| Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the round 5 netlists, with either partition revision | own scan simulation |
-| Mutants caught | 85% / 70% | 26 of 30 / 20 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B 28 of 30) | sign-off mutants |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 7,071 M4.W.3 markers on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
+| Stepping B ECO, cells added and moved | <= 400 | 181 (172 added, 9 moved) | | sign-off goals |
+| Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the routed netlists, with either partition revision | own scan simulation |
+| Macros held in shift | no word written | 0 of 2,304 words changed by a random load (stepping B the same) | | own scan simulation, hold test |
+| Mutants caught | 85% / 70% | 26 of 30 / 19 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B 28 of 30) | sign-off mutants |
 
 ## Status
 
-The partition is signed off: its whole sign-off run with `--record` ends in
-SIGNOFF PASS, and the same flow rebuilt on a new build machine passes again
-with the same figures (29 checks). Its GDS and its LEF and Liberty views at SS,
-TT and FF are built by `make partition-views`.
+Both partition revisions are signed off on the repaired RTL: their whole
+sign-off runs with `--record` end in SIGNOFF PASS (28 and 29 checks). The
+partition was laid out again from synthesis, since the repair changes the
+frozen base partition; its pins and abstract are unchanged. Stepping B's
+partition is the ECO on that layout, found again by the same patch script
+(`make eco-b-final`): 171 cells, 172 added and 9 moved against the goal of
+400, routed clean, with its chains flushed and its macros held in shift.
+The base partition's previous layouts and the stepping B patch of commit
+`3bd706e` ran on the previous RTL (`runs/eco-b-partition.rst`).
 
-Stepping B's partition is an ECO on the routed base partition (`make
-eco-b-final`, `runs/eco-b-partition.rst`): a 170-cell patch built where the
-change enters each bank, 174 cells added and 22 moved against the goal of 400,
-routed clean, proved equivalent to the patched RTL, with its chains flushed.
-Its whole sign-off run with `--record` ends in SIGNOFF PASS (29 checks,
-setup +23.1 ps, hold +2.2 ps; `runs/partition-b-signoff.txt`).
+The top was laid out again on the new partition views. Its timed global
+placement now keeps the netlist, since the placer's own buffering made it
+diverge on these views (`runs/partition-repair.rst`, section 5). The round 5
+flat-timing ECO (`flow/top/skew.tcl`) names cells and delay targets of the
+round 5 layout of commit `55a6489`, where it runs; it is outside the build,
+and the last repair's layout goes to the final files as it is.
 
-Round 5 (`runs/top-skew-round5.rst`) keeps round 4's layout and adds a
-flat-timing ECO stage after the last repair: the far partitions launch their
-result and credit links 35 to 70 ps later in the flat netlist than their
-views give, so the stage clocks the two g_merge input banks and g_link[3]'s
-credit register later by buffer chains in front of their clock pins (useful
-skew), pads partition 4's first scan input, and puts one-stage hold cells on
-two port paths. The project's flat timing across both levels now passes in
-func, capture and shift at SS and FF (setup +4.6 ps, hold +3.3 ps; it missed
-by 103.6 ps on round 4), for both revisions.
+The base top's whole run with `--record` ends in SIGNOFF OPEN
+(`runs/top-signoff.txt`): 26 checks pass, among them clocks (port skew
+23.8 ps against 50), electrical, LVS, routing, levels, mutants, bench and
+goals; slack passes in func and capture (setup +14.9 ps at SS, hold +2.4 ps
+at FF). Open are slack in shift, where the new scan_en bound to the top's
+own SE pins misses by 1,215.3 ps at SS, and the 'tool:' rows ir and drc
+with the same causes as on round 5 (evidence in `runs/top-drc-m4w3.rst`).
+The stepping B top, the same layout with stepping B's partition (`make
+top-b-gds top-b-views`), ends in SIGNOFF OPEN on the same items and its
+'tool:' row frozen (`runs/top-b-signoff.txt`). Neither top is signed off.
 
-The base top's whole run with `--record` on round 5, repeated at commit
-`4f510f1` with the partition's recorded pass in its folder, ends in SIGNOFF
-OPEN (`runs/top-signoff.txt`): 27 checks pass, among them slack (54 of 54
-items, setup +14.9 ps at SS, hold +1.1 ps at FF), clocks (port skew 46.1 ps
-against 50), electrical, routing, LVS, levels, mutants, bench and goals. The
-two open checks, ir and drc, are 'tool:' rows of the pending list with the
-same figures as before. For the M4.W.3 markers the evidence is in
-`runs/top-drc-m4w3.rst`; the own IR check passes on round 5 (1.06% VDD,
-1.48% VSS against 1.8%). The top is therefore open only on 'tool:' rows and
-on the clock tree through both levels, which three attempts have missed.
+Open beyond sign-off, each in `signoff/pending` with its figure: the clock
+tree through both levels (692.0 ps skew, 844.6 ps insertion at SS), flat
+timing across both levels (setup -62.1 ps at SS, for want of a flat-timing
+ECO on this layout) and the scan_en fall to the top's SE pins, whose east
+column branch is a chain of load-repair buffers (about 2.0 ns from the port
+to the farthest SE pin, against 1.5 ns less the mean clock arrival that the
+bound's input delay counts). Scan flush, the macro hold test and the three
+captures pass, and so do the reset check (in_ready 282 cycles after the
+first edge with rst_n high), SLVT share, utilization and idle power.
+The own IR check passes (1.03% VDD, 1.36% VSS against 1.8%).
 
-The stepping B top is the base top's layout with stepping B's partition
-(`make top-b-gds top-b-views`). Its whole run with `--record` on round 5,
-repeated at commit `005300d` with the stepping B partition's recorded pass in
-its folder, ends in SIGNOFF OPEN as well (`runs/top-b-signoff.txt`): 27
-checks pass, levels, slack and clocks included, and frozen, ir and drc stay
-open on their 'tool:' rows (frozen refuses a start equal to the final layout,
-which the stepping B top keeps by design).
+A release run counts the top bench alone: the partitions' release draw
+misses at 25 of 30 (85% needed) on mutants that only the partition bench or
+no bench reaches (`signoff/pending`), and the top cannot pass a release run
+while its 'tool:' rows stay open. `make release` was not run on these
+layouts, and a release from a clean checkout has not been made.
 
-Open beyond sign-off: the clock tree through both levels (736.5 ps skew,
-892.1 ps insertion at SS against 100 and 600), after three attempts; what
-limits it is in `signoff/pending`. Scan flush and captures of both revisions
-pass on the round 5 netlists, the reset check, the own IR check, the SLVT
-share (0%) and idle power (1.6% of full load on round 5) pass. The
-hand-off of both revisions was built again on round 5 (`make handoff-base
-handoff-stepping-b`, after the partitions' recorded runs); `make release`
-was not run as a whole, and a release from a clean checkout has not been
-made. `make release` now writes to folders of its own (`signoff-release`),
-so that the recorded reports stay in place. The partition's release run
-(`--release`, commit `5253b03`) ends in SIGNOFF FAIL on mutants alone, 25 of
-30 (85% needed), with the record check passing (`runs/partition-signoff.txt`);
-the stepping B partition's release run (commit `005300d`) gives 25 of 30
-too (`runs/partition-b-signoff.txt`). A release run counts the top bench alone, which does not reach the
-stat_idle mutant that the partition's own bench catches, and the top's ports
-do not show it (`signoff/pending`, mutant_stat_idle). The top cannot pass a
-release run while its 'tool:' rows stay open.
-
+The hand-off of both revisions at both levels was built on these layouts
+(`make handoff-base handoff-stepping-b`, after the recorded runs).
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF per corner, constraints per mode and the sign-off reports.
