@@ -517,8 +517,10 @@ and a late first stage counted. scan_en must therefore stay low for at least
 10 cycles of clk_core in each capture, or the mux can switch to the stopped
 scan_clk during the capture rise. Every scan flop, clock gate and macro enable
 must see the fall of scan_en before the launch rise reaches it. The shift
-constraints bound this path to 2.5 ns from the port, half a cycle short of the
-earliest launch. The controller runs on clk_core straight from the port. Its flops, its
+constraints bound this path to 2.5 ns after the tester's 3 ns, 1 ns of it
+inside a partition. Like every port budget, the input delay of scan_en counts
+from the mean clock arrival of the registers, so the bound is tighter than the
+launch needs by that arrival. The controller runs on clk_core straight from the port. Its flops, its
 two-stage synchronizer of scan_en and its own reset synchronizer are kept off
 the scan chains, so the scanned reset synchronizer of the functional logic can
 not suppress the capture pulses.
