@@ -44,10 +44,12 @@ set_false_path -hold -from [get_ports scan_en] -to $scan_enable_first_stage
 
 # The controller launches three clk_core edges after its first stage sees
 # scan_en fall, so every scan enable of both levels must see the fall first.
-# The bound is 2.5 ns after the tester's 3 ns, half a cycle short of the
-# launch: 1.5 ns to the top's own SE pins and the partitions' scan_en pins,
-# and 1 ns inside each partition. Scan flops and clock gates both name the
-# pin SE.
+# The bound ends 4.5 ns after the clock edge at the top's own SE pins and the
+# partitions' scan_en pins. The port's input delay is the tester's 3 ns
+# counted from the mean clock arrival of the registers, like every port
+# budget, so the path from the port has 1.5 ns less that arrival. Each
+# partition bounds the path on from its scan_en pin to 1 ns less its own
+# mean arrival. Scan flops and clock gates both name the pin SE.
 set scan_enable_pins [get_pins -quiet {*/SE u_partition_*/scan_en}]
 set_max_delay 4500 -ignore_clock_latency -from [get_ports scan_en] -to $scan_enable_pins
 

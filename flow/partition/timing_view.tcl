@@ -34,8 +34,46 @@ close $target
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
-source $::env(SET_RC_TCL)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The parasitics that are handed off with the layout, the same ones that
+# timing across both levels reads. The extraction command alone hands the
+# timer no wires, and a view written so makes the partition's clock tree
+# and outputs faster than they are.
+read_spef $results_dir/final.spef
+
+# Every driven net that has a load must carry parasitics; unused macro and
+# adder outputs have none
+set annotation $::env(VIEW_DIR)/${design_name}_${corner}_annotation.rpt
+sta::redirect_file_begin $annotation
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
+set unannotated 0
+set channel [open $annotation]
+foreach line [split [read $channel] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    set pins [get_ports -quiet $name]
+  }
+  if {[llength $pins] == 0} {
+    puts "VIEW ERROR unparsed line of $annotation: $name"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pins]
+  if {[llength $net] == 0} continue
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] > 0} {
+    incr unannotated
+  }
+}
+close $channel
+if {$unannotated > 0} {
+  puts "VIEW ERROR $unannotated driven nets with loads have no parasitics"
+  exit 1
+}
+puts "VIEW every driven net with a load has parasitics"
 
 report_checks -path_delay max -digits 1 > $::env(VIEW_DIR)/${design_name}_${corner}_setup.rpt
 report_checks -path_delay min -digits 1 > $::env(VIEW_DIR)/${design_name}_${corner}_hold.rpt
