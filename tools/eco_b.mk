@@ -36,7 +36,7 @@ eco_b_inputs_final    := $(ECO_B_PARTITION)/detail.odb $(ECO_B_FLOW)/final.tcl $
 eco_b_inputs_gds      := $(ECO_B_PARTITION)/final.odb $(PARTITION_FLOW)/gds.py flow/reports/gds_vias.py \
                          $(KLAYOUT_TECH) $(CELL_GDS)
 eco_b_inputs_abstract := $(ECO_B_PARTITION)/final.odb $(PARTITION_FLOW)/abstract.tcl $(PARTITION_FLOW)/config.tcl
-eco_b_inputs_view     := $(ECO_B_PARTITION)/final.odb $(PARTITION_FLOW)/timing_view.tcl \
+eco_b_inputs_view     := $(ECO_B_PARTITION)/final.odb $(ECO_B_PARTITION)/final.spef $(PARTITION_FLOW)/timing_view.tcl \
                          $(PARTITION_FLOW)/config.tcl $(PARTITION_SDC)
 
 # The patched RTL is copied afresh at every call, so its stamp hashes the
