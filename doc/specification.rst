@@ -641,7 +641,10 @@ first pattern: the tester applies rst_n in functional mode and waits until
 in_ready is high, which the clear sweep of section 2.4 sets once every word
 is cleared, before it raises scan_mode. While scan_en is high every partition
 holds the chip enable and write enable of each macro low, so no shift writes a
-macro and the swept words stay in place for every pattern.
+macro. A launch or capture edge can write one word of each macro from the
+loaded state (an insert queue's head, the sweep or the Bloom write-back), so
+the contents carry from one pattern to the next, and patterns model the
+macros as memories from the swept words on.
 
 7 Floorplan
 ===========
