@@ -49,7 +49,8 @@ top_inputs_final     := $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl
 top_inputs_eco       := $(TOP_DIR)/6_final.odb $(TOP_FLOW)/eco.tcl tools/hooks/repair_effort.tcl
 top_inputs_fix       := $(TOP_DIR)/7_1_repair.odb $(TOP_DIR)/repair/final.spef $(TOP_FLOW)/fix.tcl \
                         $(TOP_FLOW)/eco_route.tcl tools/hooks/repair_effort.tcl
-top_inputs_write     := $(TOP_DIR)/7_2_fix.odb $(TOP_FLOW)/write.tcl
+top_inputs_margin    := $(TOP_DIR)/7_2_fix.odb $(TOP_DIR)/fix/final.spef $(TOP_FLOW)/margin.tcl $(TOP_FLOW)/eco_route.tcl
+top_inputs_write     := $(TOP_DIR)/7_3_margin.odb $(TOP_FLOW)/write.tcl
 top_inputs_gds       := $(TOP_DIR)/7_eco.odb flow/partition/gds.py flow/reports/gds_vias.py
 top_inputs_picture   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
 top_inputs_columns   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
@@ -61,7 +62,7 @@ top_inputs_clock     := $(TOP_DIR)/7_eco.odb flow/partition/picture_clock.tcl fl
 # stamp
 top_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 
-TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix write
+TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix margin write
 
 $(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
 	@$(call content_stamp,$@,$(top_inputs_synth) $(PARTITION_LIB),\
@@ -138,12 +139,14 @@ top_db_route     := 5_route
 top_db_final     := 6_final
 top_db_eco       := 7_1_repair
 top_db_fix       := 7_2_fix
+top_db_margin    := 7_3_margin
 top_db_write     := 7_eco
 
 # The repair ECO and the last repair also read the router's repair
 # settings, and the last repair sign-off's parasitics of the repaired layout
 top_env_eco := REPAIR_HOOKS=tools/hooks/repair_effort.tcl
 top_env_fix := REPAIR_HOOKS=tools/hooks/repair_effort.tcl FIX_SPEF=$(TOP_DIR)/repair/final.spef
+top_env_margin := MARGIN_SPEF=$(TOP_DIR)/fix/final.spef
 
 $(foreach stage,$(TOP_LAYOUT_STAGES),\
   $(eval $(TOP_DIR)/$(top_db_$(stage)).odb: $(TOP_STAMP)/$(stage).hash ; \
@@ -164,9 +167,10 @@ top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 
 # The repair ECO on the routed top, OpenROAD's extraction of its layout,
-# the last repair on that, and the write stage, which writes the final
-# DEF, netlist and SPEF that the GDS, the pictures, sign-off and the own
-# checks take. The round 5 flat-timing ECO (flow/top/skew.tcl) names cells
+# the last repair on that, the margin stage (useful skew and hold cells
+# chosen from the layout's timing), and the write stage, which writes the
+# final DEF, netlist and SPEF that the GDS, the pictures, sign-off and the
+# own checks take. The round 5 flat-timing ECO (flow/top/skew.tcl) names cells
 # of that layout and is outside the build. OpenROAD
 # reads the DEF, since it cannot read the router's database.
 $(TOP_DIR)/repair/final.spef: $(TOP_DIR)/7_1_repair.odb $(TOP_FLOW)/extract.tcl
@@ -175,6 +179,22 @@ $(TOP_DIR)/repair/final.spef: $(TOP_DIR)/7_1_repair.odb $(TOP_FLOW)/extract.tcl
 	EXTRACT_DEF=$(TOP_DIR)/repair/final.def EXTRACT_SPEF=$@ \
 	taskset -c $(TOP_CPUS) $(OPENROAD) -exit -no_splash -no_init -threads $(TOP_THREADS) \
 	  -log $(TOP_DIR)/repair/extract.log $(TOP_FLOW)/extract.tcl
+	test -s $@
+
+# The margin stage times the last repair's layout on OpenROAD's extraction
+# of it too
+$(TOP_DIR)/fix/final.def: $(TOP_DIR)/7_2_fix.odb $(TOP_FLOW)/def.tcl
+	mkdir -p $(TOP_DIR)/fix
+	rm -f $@
+	DEF_DB=$(TOP_DIR)/7_2_fix.odb DEF_OUT=$@ $(call top_pnr,$(TOP_FLOW)/def.tcl,$(TOP_DIR)/fix/def.log)
+	test -s $@
+
+$(TOP_DIR)/fix/final.spef: $(TOP_DIR)/fix/final.def $(TOP_FLOW)/extract.tcl
+	rm -f $@
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) EXTRACT_LEFS="$(SC_LEF) $(PARTITION_LEF)" \
+	EXTRACT_DEF=$(TOP_DIR)/fix/final.def EXTRACT_SPEF=$@ \
+	taskset -c $(TOP_CPUS) $(OPENROAD) -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	  -log $(TOP_DIR)/fix/extract.log $(TOP_FLOW)/extract.tcl
 	test -s $@
 
 top-eco: $(TOP_DIR)/7_eco.odb
