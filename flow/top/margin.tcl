@@ -76,6 +76,17 @@ proc stop {message} {
   exit 1
 }
 
+# A route that leaves violations stops the stage: the router writes none
+# to its report when it closes
+proc routed_clean {report} {
+  if {![file exists $report]} {
+    stop "no route report $report"
+  }
+  if {[file size $report] > 0} {
+    stop "the route left violations, see $report"
+  }
+}
+
 proc mean_of {pins property} {
   set sum 0.0
   foreach pin $pins {
@@ -184,68 +195,8 @@ proc setup_ends {reach} {
   return $ends
 }
 
-# The next larger buffer of the same function, or "" at the largest
-proc next_size {cell} {
-  set lib_cell [get_lib_cells -of_objects $cell]
-  set area [get_property $lib_cell area]
-  set best ""
-  set best_area 0
-  foreach equiv [sta::find_equiv_cells $lib_cell] {
-    set name [get_name $equiv]
-    if {![string match BUF*_ASAP7_75t_L $name]} continue
-    set skip 0
-    foreach pattern $::dont_use_cells {
-      if {[string match $pattern $name]} { set skip 1 }
-    }
-    if {$skip} continue
-    set equiv_area [get_property $equiv area]
-    if {$equiv_area <= $area} continue
-    if {$best eq "" || $equiv_area < $best_area} {
-      set best $equiv
-      set best_area $equiv_area
-    }
-  }
-  return $best
-}
-
+# Every later edit is recorded against the layout as it is here
 eco_begin
-
-# The links that the partitions launch cap how late a partition may be
-# clocked, so the buffers on every link path under the cap take one size
-# more, on the router's extraction, as long as that helps
-set margin_link_cap 40.0
-set sized 0
-foreach cell [get_cells -filter "ref_name == izoard_partition" *] {
-  set pins [partition_pins $cell output]
-  if {[worst_of $pins slack_max] >= $margin_link_cap} continue
-  set names {}
-  foreach path [find_timing_paths -through $pins -path_delay max -corner slow -slack_max $margin_link_cap \
-      -group_path_count 200 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$inst eq "" || [is_partition $inst]} continue
-      if {![string match BUF* [get_property $inst ref_name]]} continue
-      if {[[$block findInst [get_full_name $inst]] isDoNotTouch]} continue
-      lappend names [get_full_name $inst]
-    }
-  }
-  foreach name [lsort -unique $names] {
-    set inst [get_cells [string map {[ \\[ ] \\]} $name]]
-    set larger [next_size $inst]
-    if {$larger eq ""} continue
-    set before [worst_of $pins slack_max]
-    set size [get_property $inst ref_name]
-    replace_cell $inst $larger
-    if {[worst_of $pins slack_max] < $before} {
-      replace_cell $inst [get_lib_cells $size]
-      continue
-    }
-    incr sized
-  }
-  utl::info FLW 96 [format "margin: %s outputs %.1f ps after sizing their links" [get_full_name $cell] \
-    [worst_of $pins slack_max]]
-}
-utl::info FLW 97 "margin: $sized link buffers one size larger"
 
 # Ends reach this far above the margin, for the partitions' chains
 set margin_reach [expr {$margin_setup + 60.0}]
@@ -575,6 +526,7 @@ foreach item $left {
 
 eco_legalize
 eco_end margin $build_dir/reports/7_3_margin_drc.rpt
+routed_clean $build_dir/reports/7_3_margin_drc.rpt
 
 # ---------------------------------------------------------------------------
 # Routed round
@@ -606,6 +558,7 @@ if {[llength $short_pins]} {
   }
   eco_legalize
   eco_end margin_hold $build_dir/reports/7_3_margin_hold_drc.rpt
+  routed_clean $build_dir/reports/7_3_margin_hold_drc.rpt
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
@@ -643,6 +596,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   eco_legalize
   eco_end margin_chain $build_dir/reports/7_3_margin_chain_drc.rpt
+  routed_clean $build_dir/reports/7_3_margin_chain_drc.rpt
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
