@@ -64,6 +64,10 @@ Repaired RTL, top, stock placement     top        global route     -543.2    -1.
 Top placement keeps the netlist        top        ECO route        +27.5     0         +9.8      0         0        326,303      partition-repair.rst
 Repaired RTL, top whole sign-off       top        sign-off         -1,215.3  -9,950    +2.4      0         7,071    326,303      top-signoff.txt
 Repaired RTL, stepping B top           top        sign-off         -1,215.3  -9,950    +2.4      0         7,071    326,303      top-b-signoff.txt
+Views with parasitics, top flow        top        ECO route        -27.5     -0.09     +10.8     0         0        326,303      top-views-margin.rst
+Same, slack alone in sign-off          top        sign-off         -1,492.5  -11,030   +0.3      n/a       n/a      326,303      top-views-margin.rst
+Margin stage, link sizing              top        ECO route        +1.1      0         +10.8     n/a       15,080   326,303      top-views-margin.rst
+Margin stage, kept                     top        ECO route        +1.7      0         +10.8     n/a       0        326,303      top-views-margin.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
