@@ -68,6 +68,8 @@ Views with parasitics, top flow        top        ECO route        -27.5     -0.
 Same, slack alone in sign-off          top        sign-off         -1,492.5  -11,030   +0.3      n/a       n/a      326,303      top-views-margin.rst
 Margin stage, link sizing              top        ECO route        +1.1      0         +10.8     n/a       15,080   326,303      top-views-margin.rst
 Margin stage, kept                     top        ECO route        +1.7      0         +10.8     n/a       0        326,303      top-views-margin.rst
+Margin stage, whole sign-off           top        sign-off         -1,489.5  -10,980   +0.6      0         6,959    326,303      top-signoff.txt
+Margin stage, stepping B top           top        sign-off         -1,489.5  -10,980   +0.6      0         6,959    326,303      top-b-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
@@ -76,5 +78,5 @@ Margin stage, kept                     top        ECO route        +1.7      0  
 partition-signoff.txt holds the verdict lines of the partition's whole
 sign-off runs on the routed layout above, partition-b-signoff.txt those of
 the stepping B partition, top-signoff.txt those of the top's whole runs on
-its routed layouts from commit f4dbaa0 to the layout of commit 0a421e7, newest
+its routed layouts from commit f4dbaa0 to the layout of commit 05ff530, newest
 first, and top-b-signoff.txt those of the stepping B top.

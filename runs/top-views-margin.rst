@@ -154,7 +154,7 @@ views of commit 32a945a:
 Figure                                          Setup at SS      Hold at FF
 ==============================================  ===============  ===============
 Flow's timer, router's extraction               +1.7 ps          +10.8 ps
-Flow's timer, OpenROAD's extraction             -15.1 ps         +0.6 ps
+Timer on OpenROAD's extraction, own session   -15.1 ps         +0.6 ps
 Flat timing, func and capture                   +1.7 ps          +7.4 ps
 Flat timing, shift                              see below        +5.9 ps
 ==============================================  ===============  ===============
@@ -169,20 +169,28 @@ scan_en buffer tree (not part of this round).
 6 Sign-off
 ==========
 
-Whole runs with ``--record`` of both tops on this layout (sign-off 1.6d, 7
-jobs each, side by side) had not ended at this commit. Their verdict lines
-so far, the same in both:
+Whole runs with ``--record`` of both tops on the kept layout (sign-off 1.6d,
+7 jobs each, side by side, 8,523 and 8,592 s; runs/top-signoff.txt,
+runs/top-b-signoff.txt):
 
 .. code-block:: text
 
-   OPEN  slack   setup/func/SS    -0.014768 ns  g_link[7].u_request_link.row_id_n[27] to
-                                                u_partition_7/req_row_id[27]; 12 ends miss
-                 setup/shift/SS   -1.4895 ns    scan_en to clockgate$_622/SE
-                 setup/shift/TT   -0.73591 ns
-                 setup/shift/FF   -0.31976 ns
-                 hold/func/FF     +0.0006 ns    u_counters.snapshot[0][24] to g_merge[0] input_data[7]
-   PASS  lvs, electrical, mutants (29 of 30; stepping B 28 of 30), bench, equiv,
-         gatesim, crossings, placement, grid, macros, parasitics, corners, power
+   setup/func/SS     -0.014768 ns  g_link[7].u_request_link.row_id_n[27] to
+                                   u_partition_7/req_row_id[27]; 12 ends miss
+   setup/shift/SS    -1.4895 ns    scan_en to clockgate$_622/SE (-0.736 TT, -0.320 FF)
+   hold/func/FF      +0.000578 ns
+   port_skew         0.031462 ns (at most 0.05)
+   drc               6,959 M4.W.3 markers (was 7,071)
+   ir                6.8887% / 7.2677%
+   SIGNOFF OPEN izoard: 26 passed; open: ir, drc, slack
+   SIGNOFF OPEN izoard_b: 26 passed; open: frozen, ir, drc, slack
+
+Figures that got worse against the runs on the top of commit 0a421e7: setup
+in func and capture (+14.9 ps there, read against the views without wires;
+-14.8 ps now on partition 7's request links), hold at FF (+2.4 to +0.6 ps),
+shift setup on the scan_en bound (-1,215.3 to -1,489.5 ps at SS) and port
+skew (23.8 to 31.5 ps, within 50). Mutants 29 of 30 and 20 of 20 (stepping
+B 28 of 30), synthesized cells 43,393.
 
 The first runs on the layout whose route had been left with violations were
 stopped after lvs read 165 shorts; the stepping B one had been ended by the
@@ -203,12 +211,13 @@ Clock tree, SS                            649.5 ps skew, 798.9 ps insertion     
 Clock tree, FF                            420.9 ps skew, 523.6 ps insertion               FAIL
 Scan flush and three captures             100 chains, 102,788 clock pins, 0 differ        PASS
 SLVT share, top                           0%                                              PASS
+Idle power                                1.6% (1.902 of 116.987 mW)                      PASS
+Own IR, VDD / VSS                         0.99% / 1.38% against 1.8%                      PASS
 ========================================  ==============================================  ========
 
 With the stepping B partition: flat setup +1.7 ps at SS, hold +4.3 ps at FF,
-shift hold +5.6 ps, clock tree 651.9 / 801.3 ps at SS, scan flush of 100
-chains of up to 979 flops passes. Idle power, the own IR check and the
-stepping B captures had not run on this layout at this commit.
+shift hold +5.6 ps, clock tree 651.9 / 801.3 ps at SS; scan flush of 100
+chains of up to 979 flops and the three captures (102,852 clock pins) pass.
 
 8 Not done
 ==========

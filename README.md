@@ -25,32 +25,32 @@ those views (`runs/top-views-margin.rst`). The partition figures come from
 the whole sign-off runs with `--record` of both partition revisions
 (`runs/partition-signoff.txt`, `runs/partition-b-signoff.txt`); the new
 views leave the partition layouts unchanged. The top figures come from
-the whole sign-off runs with `--record` of the base top and the stepping B top on this layout, which had not ended at this commit (the figures below are the verdict lines that they had given),  and from the project's own checks on the same netlists.
+the whole sign-off runs with `--record` of the base top and the stepping B top on this layout (`runs/top-signoff.txt`, `runs/top-b-signoff.txt`)  and from the project's own checks on the same netlists.
 Recorded figures are in `runs/signoff.csv`. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
 | Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | -14.8 ps in func and capture on partition 7's request links (open); stepping B top the same | sign-off slack |
-| Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +0.6 ps in func and capture, +13.6 ps in shift | sign-off slack |
+| Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +0.6 ps in func and capture (+2.4 ps on the previous layout), +13.6 ps in shift | sign-off slack |
 | scan_en fall to every scan and macro enable, shift | 1 ns in a partition, 1.5 ns at the top, 2.5 ns through both, after the tester's 3 ns, each counted from the mean clock arrival | +355.4 ps at SS (stepping B +354.7 ps) | -1,489.5 ps at SS to the top's SE pins (open), worse than the previous layout's -1,215.3 ps; -456.4 ps at SS through both levels (open) | sign-off slack; own flat timing script |
 | Setup and hold, flat across both levels | >= 0 | | setup +1.7 ps at SS and hold +7.4 ps at FF in func and capture, shift hold +5.9 ps at FF (stepping B +1.7 / +4.3 ps) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
 | Clock skew / insertion | <= 100 / 600 ps | 51.7 / 257.7 ps, partition alone | 649.5 / 798.9 ps at SS through both levels (open; 420.9 / 523.6 ps at FF; stepping B 651.9 / 801.3 ps) | partition sign-off clocks; own clock tree script |
-| Port registers' clock skew | <= 50 ps | 16.6 ps | not ended at this commit | sign-off clocks |
+| Port registers' clock skew | <= 50 ps | 16.6 ps | 31.5 ps (sign-off clocks, both top runs; 23.8 ps on the previous layout) | sign-off clocks |
 | SLVT share of cells | <= 25% | 13.6% | 0% | own SLVT script, routed layouts |
-| Idle power / full load | <= 15% | 1.6% on the previous top layout (1.913 of 116.463 mW); not yet run on this layout | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.43% | not ended at this commit (previous layout: own check 1.03% / 1.36%, sign-off 6.89% / 7.27%, open, tool) | sign-off ir; own IR script |
+| Idle power / full load | <= 15% | 1.6% for the whole block (1.902 of 116.987 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
+| Static IR drop | 0.7% / 1.8% | 0.43% | own check 0.99% VDD, 1.38% VSS (passes); sign-off 6.89% / 7.27%, which draws each partition's current at one node (open, tool); both levels together 1.42% / 1.81% against 2.5% | sign-off ir; own IR script |
 | Slew and load | limits of the cells | pass | pass at every corner | sign-off electrical |
-| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,514 | not ended at this commit | sign-off size |
+| Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,514 | 43,393 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.4% | | own utilization script |
 | Die area | 34,000 / 326,400 um2 | 33,997 | 326,303 | sign-off goals |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | routing and LVS pass; DRC not ended at this commit (previous layout: 7,071 M4.W.3 markers, open, tool) | sign-off |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 6,959 M4.W.3 markers on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
 | Stepping B ECO, cells added and moved | <= 400 | 181 (172 added, 9 moved) | | sign-off goals |
-| Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the routed netlists (stepping B: flush passes, captures not ended at this commit) | own scan simulation |
+| Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the routed netlists, with either partition revision | own scan simulation |
 | Macros held in shift | no word written | 0 of 2,304 words changed by a random load (stepping B the same) | | own scan simulation, hold test |
-| Mutants caught | 85% / 70% | 26 of 30 / 19 of 20 (stepping B 27 of 30) | 29 of 30 (stepping B 28 of 30) | sign-off mutants |
+| Mutants caught | 85% / 70% | 26 of 30 / 19 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B 28 of 30) | sign-off mutants |
 
 ## Status
 
@@ -76,7 +76,7 @@ cell of one layout is named. The round 5 flat-timing ECO
 (`flow/top/skew.tcl`) names cells and delay targets of the round 5 layout
 of commit `55a6489`, where it runs; it is outside the build and CI.
 
-The whole sign-off runs with `--record` of both tops on this layout had not ended at this commit. Their verdict lines so far: lvs, electrical, mutants, bench, equiv, gatesim, crossings, placement, grid, macros, parasitics, corners and power pass; slack is open, on the scan_en bound in shift (-1,489.5 ps at SS) and on partition 7's request links in func and capture (-14.8 ps at SS, 12 ends). Neither top is signed off.
+The base top's whole run with `--record` on this layout ends in SIGNOFF OPEN (`runs/top-signoff.txt`): 26 checks pass, among them clocks (port skew 31.5 ps against 50), electrical, LVS, routing, levels, mutants, bench and goals. Open are slack, the 'tool:' rows ir (6.89% / 7.27%) and drc (6,959 M4.W.3 markers, the same cause as before, `runs/top-drc-m4w3.rst`). Slack misses in shift on the scan_en bound (-1,489.5 ps at SS, worse than the previous layout's -1,215.3 ps) and, newly, in func and capture on partition 7's request links (-14.8 ps at SS, 12 ends), where the previous layout read +14.9 ps against the views without wires; hold passes (+0.6 ps at FF). The stepping B top, the same layout with stepping B's partition, ends in SIGNOFF OPEN on the same items and its 'tool:' row frozen (`runs/top-b-signoff.txt`). Neither top is signed off.
 
 Timing across both levels now passes in func and capture at SS and FF with
 either partition revision (setup +1.7 ps, hold +7.4 ps; stepping B +4.3 ps
@@ -92,7 +92,7 @@ than the 692.0 / 844.6 ps of the previous layout) and the scan_en fall to
 the top's SE pins (-456.4 ps at SS through both levels, worse than the
 -254.0 ps of the previous layout, since the top's tree now aims later and
 the bound counts from the mean clock arrival; a buffer tree for scan_en in
-the columns is not built yet). Scan flush and the three captures pass with the base partition; the reset check and the macro hold test stand from the unchanged RTL and partition netlist; SLVT share and utilization pass.
+the columns is not built yet). Scan flush and the three captures pass with either partition revision, and so do SLVT share, utilization, idle power (1.6%) and the own IR check (0.99% VDD, 1.38% VSS against 1.8%); the reset check (in_ready 282 cycles after the first edge with rst_n high) and the macro hold test stand from the unchanged RTL and partition netlists.
 
 A release run counts the top bench alone: the partitions' release draw
 misses at 25 of 30 (85% needed) on mutants that only the partition bench or
@@ -100,7 +100,7 @@ no bench reaches (`signoff/pending`), and the top cannot pass a release run
 while its 'tool:' rows stay open. `make release` was not run on these
 layouts, and a release from a clean checkout has not been made.
 
-The hand-off was not rebuilt on this layout at this commit.
+The hand-off of both revisions at both levels was rebuilt on these layouts (`make handoff-base handoff-stepping-b`, after the recorded runs).
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF per corner, constraints per mode and the sign-off reports.
