@@ -42,7 +42,7 @@ Slack                                    +37.6 ps          -62.1 ps
 
 The view's clock-to-output arc was about 100 ps short. The view session
 extracted the routed partition, but the router's extraction hands the timer
-no wires unless it is asked to (its message LPN-0014 says so), and the view
+no wires unless it is asked to (tools/README.rst, section 8), and the view
 was then written from a layout without wires: its longest clock tree path
 was 208.9 ps at SS and zero pin slew where the partition's own SPEF gives
 286.7 ps, and its clock pin 2.3 fF where the wire to the first tree cell
@@ -127,7 +127,7 @@ discarded and the next trial run again alone.
 The last trial sized 183 buffers on the partition links one size up, which
 let partition 7 take its whole chain. The larger buffers moved under the
 links held to M6 and M7, and the stage's detailed route ended at 15,080
-violations (DRT-9910) without the stage stopping; sign-off's lvs read 165
+violations without the stage stopping; sign-off's lvs read 165
 shorts on that layout before its runs were stopped. The sizing was taken
 out, and the stage now stops when a route report holds a violation (commit
 05ff530).
