@@ -19,7 +19,8 @@ source flow/top/eco_route.tcl
 #   slack to spare in the paths that it launches. The whole clock net is
 #   delayed, so registers that share it keep their timing among themselves.
 #   Port registers keep the clock that the repair ECO set for the port
-#   budgets.
+#   budgets: on a net that also clocks them, the chain goes in front of the
+#   late registers' own clock pins.
 # - The data and scan inputs of a delayed register keep their hold slack at
 #   FF, or at least the floor below, by hold cells; so do the scan inputs of
 #   a delayed partition, whose shift paths this functional session does not
@@ -28,7 +29,7 @@ source flow/top/eco_route.tcl
 #   smaller hold cell where the port's hold at FF stays above the floor.
 # - Inputs from the top's data ports keep a wider hold floor at FF: timing
 #   across both levels takes its port reference from the registers of both
-#   levels, and the partitions' registers are clocked later than the top's.
+#   levels, whose mean clock arrival at FF differs from the top's own.
 
 # Setup slack at SS that every end is brought to. On the layout of the
 # repaired views this extraction read the worst request link within 0.3 ps
@@ -39,7 +40,12 @@ set margin_route      0.8
 # Hold slack at FF kept at every input of a delayed register or partition,
 # and at every end of a top input port
 set margin_hold_floor 10.0
-set margin_port_floor 15.0
+# Timing across both levels takes the ports' reference from the registers
+# of both levels, which stand about 15 ps earlier at FF than the top's own
+# (spill_ready to spill_valid: +7.0 ps in the top on OpenROAD's extraction,
+# -7.7 ps across both levels, on the layout of the early-launched links);
+# the estimate here read such ends about 2 ps better than that extraction
+set margin_port_floor 22.0
 # About this much hold at FF for each HB1xp67 on a net of one load
 set margin_hold_step  9.0
 set margin_drive_cell BUFx6f_ASAP7_75t_L
@@ -195,6 +201,19 @@ proc setup_ends {reach} {
   return $ends
 }
 
+# Hold slack at FF of each end of a data input port within reach, by name
+proc port_hold_ends {reach} {
+  set ends [dict create]
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast \
+      -slack_max $reach -group_path_count $::margin_max_ends -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    if {[is_partition [get_cells -of_objects $pin]]} continue
+    dict set ends [get_full_name $pin] [get_property $path slack]
+  }
+  return $ends
+}
+
 # Every later edit is recorded against the layout as it is here
 eco_begin
 
@@ -202,11 +221,14 @@ eco_begin
 set margin_reach [expr {$margin_setup + 60.0}]
 set numbers_router [partition_numbers]
 set ends_router [setup_ends $margin_reach]
+set port_reach [expr {$margin_port_floor + 20.0}]
+set port_hold_router [port_hold_ends $port_reach]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(MARGIN_SPEF)
 }
 set numbers_openroad [partition_numbers]
 set ends_openroad [setup_ends $margin_reach]
+set port_hold_openroad [port_hold_ends $port_reach]
 
 set partition_delay [dict create]
 dict for {name values} $numbers_openroad {
@@ -219,8 +241,11 @@ dict for {name values} $numbers_openroad {
   set need  [expr {$margin_setup - $input}]
   # At FF a chain adds about half its delay at SS
   set delay [expr {min($need, $output - $margin_setup, 2.0 * ($hold - $margin_hold_floor))}]
+  # A partition's links are not left short: the last repair launches the
+  # request links early, and a partition that still needs more than its
+  # outputs allow stops the stage
   if {$delay < $need} {
-    utl::warn FLW 91 [format "margin: %s inputs need %.1f ps, its outputs and hold allow %.1f ps" $name $need $delay]
+    stop [format "%s inputs need %.1f ps, its outputs and hold allow %.1f ps" $name $need $delay]
   }
   if {$delay <= 0} continue
   dict set partition_delay $name $delay
@@ -242,6 +267,7 @@ dict for {name values} $ends_router {
 }
 set nets [dict create]
 set net_objects [dict create]
+set late_cells [dict create]
 set port_paths {}
 set left {}
 dict for {name values} $ends {
@@ -267,6 +293,10 @@ dict for {name values} $ends {
   if {![dict exists $nets $net] || $slack < [dict get $nets $net]} {
     dict set nets $net $slack
   }
+  set cell_name [get_full_name $cell]
+  if {![dict exists $late_cells $net] || $cell_name ni [dict get $late_cells $net]} {
+    dict lappend late_cells $net $cell_name
+  }
 }
 
 # Each clock net behind a late end: how far its registers' own launches let
@@ -277,22 +307,33 @@ set delayed {}
 dict for {net worst} $nets {
   set pins [get_pins -of_objects [dict get $net_objects $net] -filter "direction == input"]
   set cells [get_cells -of_objects $pins]
-  set spare 1e9
   set plain 1
   foreach cell $cells {
     if {![is_register $cell] || [dict exists $port_cells [get_full_name $cell]]} {
       set plain 0
       break
     }
+  }
+  # A net that also clocks port registers or other cells keeps its clock;
+  # its late registers alone take the chain, unless one of them is a port
+  # register
+  if {!$plain} {
+    set cells [get_cells [lmap name [dict get $late_cells $net] { string map {[ \\[ ] \\]} $name }]]
+    set pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+    set port_late [lsearch -all -inline [lmap cell $cells { dict exists $port_cells [get_full_name $cell] }] 1]
+    if {[llength $port_late]} {
+      utl::warn FLW 81 [format "margin: %s has late port registers, left as it is (%.1f ps)" $net $worst]
+      lappend left [list $net $worst]
+      continue
+    }
+    utl::info FLW 126 [format "margin: %s also clocks port registers or other cells; its %d late registers alone move" \
+      $net [llength $cells]]
+  }
+  set spare 1e9
+  foreach cell $cells {
     set spare [expr {min($spare, [worst_of [get_pins -of_objects $cell -filter "direction == output"] slack_max])}]
   }
   set need [expr {$margin_setup - $worst}]
-  if {!$plain} {
-    utl::warn FLW 81 [format "margin: %s also clocks port registers or cells other than registers, left as it is (%.1f ps)" \
-      $net $worst]
-    lappend left [list $net $worst]
-    continue
-  }
   if {$spare - $margin_setup < $need} {
     utl::warn FLW 82 [format "margin: %s needs %.1f ps, its registers launch with %.1f ps" $net $need $spare]
     lappend left [list $net $worst]
@@ -485,20 +526,28 @@ proc pad_pins {items} {
   return $padded
 }
 
-# Ends of the top's data input ports under the port floor at FF, where the
-# end's setup allows a cell or more
+# Ends of the top's data input ports under the port floor at FF on the
+# worse of the two extractions, where the end's setup allows a cell or
+# more. The placement estimate that the padding reads, and the router's
+# extraction that the routed round reads, may each read an end better than
+# that: its floor in their terms is raised by the difference.
+set port_estimate [port_hold_ends $port_reach]
 set port_pins {}
-foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast \
-    -slack_max $margin_port_floor -group_path_count $margin_max_ends -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} continue
-  if {[is_partition [get_cells -of_objects $pin]]} continue
-  set cells [expr {int(ceil(($margin_port_floor - [get_property $path slack]) / $margin_hold_step))}]
+foreach name [lsort -unique [concat [dict keys $port_hold_router] [dict keys $port_hold_openroad] \
+    [dict keys $port_estimate]]] {
+  set router   [expr {[dict exists $port_hold_router $name] ? [dict get $port_hold_router $name] : $port_reach}]
+  set openroad [expr {[dict exists $port_hold_openroad $name] ? [dict get $port_hold_openroad $name] : $port_reach}]
+  set estimate [expr {[dict exists $port_estimate $name] ? [dict get $port_estimate $name] : $port_reach}]
+  set worse [expr {min($router, $openroad)}]
+  if {min($worse, $estimate) >= $margin_port_floor} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set cells [expr {int(ceil(($margin_port_floor - min($worse, $estimate)) / $margin_hold_step))}]
   if {[get_property $pin slack_max] < $margin_setup + 30.0 * $cells} {
-    lappend left [list [get_full_name $pin] [get_property $pin slack_min]]
+    lappend left [list $name [get_property $pin slack_min]]
     continue
   }
-  lappend port_pins [list $pin $margin_port_floor]
+  lappend port_pins [list $pin [expr {$margin_port_floor + max(0.0, $estimate - $worse)}] \
+    [expr {$margin_port_floor + max(0.0, $router - $worse)}]]
 }
 utl::info FLW 86 "margin: [llength $port_pins] ends of input ports under $margin_port_floor ps of hold at FF"
 
@@ -520,8 +569,12 @@ foreach item [concat $data_pins $port_pins] {
   }
 }
 
+# What is left may stand under the margin, not under zero
 foreach item $left {
   utl::warn FLW 88 [format "margin: left as it is: %s %.1f ps" {*}$item]
+  if {[lindex $item 1] < 0.0} {
+    stop [format "%s is left at %.1f ps" {*}$item]
+  }
 }
 
 eco_legalize
@@ -539,7 +592,11 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set short_pins {}
 foreach item [concat $data_pins $port_pins] {
-  lassign $item pin floor
+  # A port end's floor in the router's terms, where it has one
+  lassign $item pin floor routed_floor
+  if {$routed_floor ne ""} {
+    set floor $routed_floor
+  }
   set slack [get_property $pin slack_min]
   if {$slack < $floor} {
     lappend short_pins [list $pin $floor $slack]
