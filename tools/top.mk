@@ -51,7 +51,8 @@ top_inputs_fix       := $(TOP_DIR)/7_1_repair.odb $(TOP_DIR)/repair/final.spef $
                         $(TOP_FLOW)/eco_route.tcl tools/hooks/repair_effort.tcl
 top_inputs_margin    := $(TOP_DIR)/7_2_fix.odb $(TOP_DIR)/fix/final.spef $(TOP_FLOW)/margin.tcl $(TOP_FLOW)/eco_route.tcl
 top_inputs_enable    := $(TOP_DIR)/7_3_margin.odb $(TOP_FLOW)/enable.tcl $(TOP_FLOW)/eco_route.tcl
-top_inputs_write     := $(TOP_DIR)/7_4_enable.odb $(TOP_FLOW)/write.tcl
+top_inputs_limits    := $(TOP_DIR)/7_4_enable.odb $(TOP_FLOW)/limits.tcl $(TOP_FLOW)/eco_route.tcl
+top_inputs_write     := $(TOP_DIR)/7_5_limits.odb $(TOP_FLOW)/write.tcl
 top_inputs_gds       := $(TOP_DIR)/7_eco.odb flow/partition/gds.py flow/reports/gds_vias.py
 top_inputs_picture   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
 top_inputs_columns   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
@@ -63,7 +64,7 @@ top_inputs_clock     := $(TOP_DIR)/7_eco.odb flow/partition/picture_clock.tcl fl
 # stamp
 top_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 
-TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix margin enable write
+TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix margin enable limits write
 
 $(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
 	@$(call content_stamp,$@,$(top_inputs_synth) $(PARTITION_LIB),\
@@ -142,6 +143,7 @@ top_db_eco       := 7_1_repair
 top_db_fix       := 7_2_fix
 top_db_margin    := 7_3_margin
 top_db_enable    := 7_4_enable
+top_db_limits    := 7_5_limits
 top_db_write     := 7_eco
 
 # The repair ECO and the last repair also read the router's repair
@@ -171,7 +173,8 @@ top-final: $(TOP_DIR)/6_final.odb
 # The repair ECO on the routed top, OpenROAD's extraction of its layout,
 # the last repair on that (which also launches late request links early),
 # the margin stage (useful skew and hold cells chosen from the layout's
-# timing), the scan_en tree stage, and the write stage, which writes the
+# timing), the scan_en tree stage, a last sizing for slew and load limits,
+# and the write stage, which writes the
 # final DEF, netlist and SPEF that the GDS, the pictures, sign-off and the
 # own checks take. The round 5 flat-timing ECO (flow/top/skew.tcl) names cells
 # of that layout and is outside the build. OpenROAD
