@@ -53,22 +53,25 @@ not meet the targets yet, are listed below.
 ===========================================  ==================  ==================
 Figure at SS                                 Target              Present layout
 ===========================================  ==================  ==================
-Top registers                                one window          94.7 to 735.8 ps
-Partition registers, all eight copies        one window          605.1 to 744.2 ps
-Skew, both levels                            100 ps              649.5 ps
-Insertion, both levels                       600 ps              798.9 ps
+Top registers                                one window          95.2 to 741.6 ps
+Partition registers, all eight copies        one window          594.5 to 739.0 ps
+Skew, both levels                            100 ps              646.4 ps
+Insertion, both levels                       600 ps              797.0 ps
 ===========================================  ==================  ==================
 
 The earliest top registers are the capture clock controller's, which take
-clk_core from the port. At FF the skew is 420.9 ps and the insertion 523.6 ps.
-With the stepping B partition the figures are 651.9 / 801.3 ps at SS. The top's
-tree balances each partition pin against the partition's view, which gives
-the tree's shortest and longest paths behind the pin over the pin's slew, and
-the top's last stage clocks a partition later where its request links arrive
-late (partitions 2, 3, 6 and 7 on the present layout). The top's registers
-on port paths (1,399, the scan ports and the reset aside) are held within
-50 ps of the mean clock arrival of all registers by sign-off's clocks check:
-the repair ECO delays the clock leaves of the early port registers.
+clk_core from the port. At FF the skew is 415.9 ps and the insertion 518.8 ps.
+With the stepping B partition the figures at SS are the same, and 417.8 /
+520.7 ps at FF. The top's tree balances each partition pin against the
+partition's view, which gives the tree's shortest and longest paths behind
+the pin over the pin's slew. The clock gates of the far partitions'
+request-link registers take their clock one or two buffers higher up the
+column's tree, so that those registers launch 39 to 93 ps earlier at SS
+(links 2, 3, 6 and 7 on the present layout); no partition takes a clock
+chain of its own. The top's registers on port paths (1,399, the scan ports
+and the reset aside) are held within 50 ps of the mean clock arrival of all
+registers by sign-off's clocks check: the repair ECO delays the clock leaves
+of the early port registers.
 
 The partition alone, with its own clock pin as the root, has 257.7 ps of
 insertion and 51.7 ps of skew at SS. Its timing views give the tree's shortest

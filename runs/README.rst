@@ -70,6 +70,10 @@ Margin stage, link sizing              top        ECO route        +1.1      0  
 Margin stage, kept                     top        ECO route        +1.7      0         +10.8     n/a       0        326,303      top-views-margin.rst
 Margin stage, whole sign-off           top        sign-off         -1,489.5  -10,980   +0.6      0         6,959    326,303      top-signoff.txt
 Margin stage, stepping B top           top        sign-off         -1,489.5  -10,980   +0.6      0         6,959    326,303      top-b-signoff.txt
+Early links and scan_en tree           top        ECO route        +6.1      0         +9.1      n/a       0        326,303      top-links-enable.rst
+Same, sign-off stopped (electrical)    top        sign-off         -382.4    -5,651    +9.2      n/a       n/a      326,303      top-links-enable.rst
+Limits stage                           top        ECO route        +6.2      0         +9.1      n/a       0        326,303      top-links-enable.rst
+Limits stage, whole sign-off           top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      top-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
@@ -78,5 +82,5 @@ Margin stage, stepping B top           top        sign-off         -1,489.5  -10
 partition-signoff.txt holds the verdict lines of the partition's whole
 sign-off runs on the routed layout above, partition-b-signoff.txt those of
 the stepping B partition, top-signoff.txt those of the top's whole runs on
-its routed layouts from commit f4dbaa0 to the layout of commit 05ff530, newest
+its routed layouts from commit f4dbaa0 to the layout of commit 26162f2, newest
 first, and top-b-signoff.txt those of the stepping B top.

@@ -8,19 +8,19 @@ izoard,bench_idle_start_ns,3605
 izoard,bench_latency_cycles,17
 izoard,bench_overload_spills_per_cycle,0.4001
 izoard,bench_probe_rows_per_cycle,4
-izoard,cell_area_um2,13565.8
+izoard,cell_area_um2,13613.5
 izoard,core_area_um2,323690
 izoard,die_area_um2,326303
 izoard,excepted_endpoints,20949
 izoard,exceptions,19
-izoard,hold_slack_ns,0.000578
+izoard,hold_slack_ns,0.009231
 izoard,max_delays_ns,9.5
 izoard,period_ns,1
-izoard,power_mw,539.327
-izoard,setup_slack_ns,-1.48947
+izoard,power_mw,539.379
+izoard,setup_slack_ns,-0.380806
 izoard,synth_cells,43393
 izoard,timed_endpoints,143400
-izoard,wire_length_um,1.65076e+06
+izoard,wire_length_um,1.65375e+06
 izoard_b,bench_all_emitted_rows_per_cycle,4
 izoard_b,bench_busy_end_ns,3320.5
 izoard_b,bench_busy_start_ns,1921.5

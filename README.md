@@ -8,7 +8,7 @@ top level (`izoard`) holding eight copies of one hardened partition
 (`izoard_partition`), each with eight 256x128 table banks and a 256x64 Bloom
 filter, 72 SRAM macros in all.
 
-![Top of commit 05ff530, placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
+![Top of commit 26162f2, placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
 
 Placement and clock tree pictures of both levels are in `runs/`
 (`top-placement.png`, `top-clock.png`, `top-final.png`,
@@ -20,37 +20,39 @@ Every figure below comes from the layouts built from the repaired partition
 RTL (command decode, macro hold in shift, scan_en bound;
 `runs/partition-repair.rst`): the partition and the stepping B ECO built by
 commit `fa22bc7`, their timing views written again with the partition's
-parasitics by commit `32a945a`, and the top built by commit `05ff530` on
-those views (`runs/top-views-margin.rst`). The partition figures come from
+parasitics by commit `32a945a`, and the top built by commit `26162f2` on
+those views (`runs/top-links-enable.rst`). The partition figures come from
 the whole sign-off runs with `--record` of both partition revisions
 (`runs/partition-signoff.txt`, `runs/partition-b-signoff.txt`); the new
 views leave the partition layouts unchanged. The top figures come from
-the whole sign-off runs with `--record` of the base top and the stepping B top on this layout (`runs/top-signoff.txt`, `runs/top-b-signoff.txt`)  and from the project's own checks on the same netlists.
+the whole sign-off runs with `--record` of the base top and the stepping B
+top on this layout (`runs/top-signoff.txt`, `runs/top-b-signoff.txt`) and
+from the project's own checks on the same netlists.
 Recorded figures are in `runs/signoff.csv`. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | -14.8 ps in func and capture on partition 7's request links (open); stepping B top the same | sign-off slack |
-| Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +0.6 ps in func and capture (+2.4 ps on the previous layout), +13.6 ps in shift | sign-off slack |
-| scan_en fall to every scan and macro enable, shift | 1 ns in a partition, 1.5 ns at the top, 2.5 ns through both, after the tester's 3 ns, each counted from the mean clock arrival | +355.4 ps at SS (stepping B +354.7 ps) | -1,489.5 ps at SS to the top's SE pins (open), worse than the previous layout's -1,215.3 ps; -456.4 ps at SS through both levels (open) | sign-off slack; own flat timing script |
-| Setup and hold, flat across both levels | >= 0 | | setup +1.7 ps at SS and hold +7.4 ps at FF in func and capture, shift hold +5.9 ps at FF (stepping B +1.7 / +4.3 ps) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | +12.3 ps in func and capture (-14.8 ps on the previous layout); stepping B top: run not ended | sign-off slack |
+| Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +9.2 ps in func and capture (+0.6 ps on the previous layout), +9.2 ps in shift | sign-off slack |
+| scan_en fall to every scan and macro enable, shift | 1 ns in a partition, 1.5 ns at the top, 2.5 ns through both, after the tester's 3 ns, each counted from the mean clock arrival | +355.4 ps at SS (stepping B +354.7 ps) | -380.8 ps at SS to the top's SE pins (open; +25.7 ps at TT, +261.2 ps at FF; -1,489.5 ps on the previous layout); +671.4 ps at SS through both levels (stepping B +670.9 ps) | sign-off slack; own flat timing script |
+| Setup and hold, flat across both levels | >= 0 | | setup +8.2 ps at SS and hold +5.6 ps at FF in func and capture, shift hold +5.9 ps at FF (stepping B +8.2 / +8.5 / +5.3 ps) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
-| Clock skew / insertion | <= 100 / 600 ps | 51.7 / 257.7 ps, partition alone | 649.5 / 798.9 ps at SS through both levels (open; 420.9 / 523.6 ps at FF; stepping B 651.9 / 801.3 ps) | partition sign-off clocks; own clock tree script |
-| Port registers' clock skew | <= 50 ps | 16.6 ps | 31.5 ps (sign-off clocks, both top runs; 23.8 ps on the previous layout) | sign-off clocks |
+| Clock skew / insertion | <= 100 / 600 ps | 51.7 / 257.7 ps, partition alone | 646.4 / 797.0 ps at SS through both levels (open; 415.9 / 518.8 ps at FF; stepping B the same at SS) | partition sign-off clocks; own clock tree script |
+| Port registers' clock skew | <= 50 ps | 16.6 ps | 54.8 ps (fails, base top run; 31.5 ps on the previous layout, worse) | sign-off clocks |
 | SLVT share of cells | <= 25% | 13.6% | 0% | own SLVT script, routed layouts |
-| Idle power / full load | <= 15% | 1.6% for the whole block (1.902 of 116.987 mW standard-cell power) | | own idle-power script, routed netlists with SPEF at TT |
-| Static IR drop | 0.7% / 1.8% | 0.43% | own check 0.99% VDD, 1.38% VSS (passes); sign-off 6.89% / 7.27%, which draws each partition's current at one node (open, tool); both levels together 1.42% / 1.81% against 2.5% | sign-off ir; own IR script |
+| Idle power / full load | <= 15% | 1.6% (1.903 of 117.063 mW standard-cell power) for the whole block | | own idle-power script, routed netlists with SPEF at TT |
+| Static IR drop | 0.7% / 1.8% | 0.43% | own check 0.99% VDD, 1.39% VSS (passes); sign-off 6.89% / 7.27%, which draws each partition's current at one node (open, tool); both levels together 1.42% / 1.82% against 2.5% | sign-off ir; own IR script |
 | Slew and load | limits of the cells | pass | pass at every corner | sign-off electrical |
 | Cells, synthesized | 78,000 / 54,000 (1.5 times the planned) | 24,514 | 43,393 | sign-off size |
 | Utilization at floorplan / final | 52% | 52.0% / 55.4% | | own utilization script |
 | Die area | 34,000 / 326,400 um2 | 33,997 | 326,303 | sign-off goals |
-| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 6,959 M4.W.3 markers on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
+| Router violations, DRC, LVS | 0 | 0, 0, 0 | 0 router violations; 6,945 M4.W.3 markers on the partitions' via landings over the SRAM stand-ins' rails, which the top's run does not draw (open, tool); routing and LVS pass | sign-off |
 | Stepping B ECO, cells added and moved | <= 400 | 181 (172 added, 9 moved) | | sign-off goals |
 | Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the routed netlists, with either partition revision | own scan simulation |
 | Macros held in shift | no word written | 0 of 2,304 words changed by a random load (stepping B the same) | | own scan simulation, hold test |
-| Mutants caught | 85% / 70% | 26 of 30 / 19 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B 28 of 30) | sign-off mutants |
+| Mutants caught | 85% / 70% | 26 of 30 / 19 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B run not ended) | sign-off mutants |
 
 ## Status
 
@@ -66,33 +68,30 @@ The base partition's previous layouts and the stepping B patch of commit
 
 The partitions' timing views had been written from a session that saw no
 wires, so their clock trees and outputs were about 80 to 100 ps faster than
-the layout; the top was closed against them, and timing across both levels
-missed by 62.1 ps. The views now carry the partition's own parasitics, and
-their stage stops on a net without them (`runs/top-views-margin.rst`). The
-top was laid out again on them, with a new stage after its last repair
-(`flow/top/margin.tcl`) that chooses useful skew, partition clock chains and
-hold cells from the routed layout's timing on two extractions, so that no
-cell of one layout is named. The round 5 flat-timing ECO
-(`flow/top/skew.tcl`) names cells and delay targets of the round 5 layout
-of commit `55a6489`, where it runs; it is outside the build and CI.
+the layout; the views now carry the partition's own parasitics, and their
+stage stops on a net without them (`runs/top-views-margin.rst`). The top is
+laid out on them. After its last repair, a margin stage
+(`flow/top/margin.tcl`) chooses useful skew and hold cells from the routed
+layout's timing on two extractions, so that no cell of one layout is named.
+The last repair itself launches the far partitions' request links early:
+their registers' clock gates take their clock one or two buffers higher up
+the column's tree, which the paths into them allow (`flow/top/fix.tcl`,
+`runs/top-links-enable.rst`). A scan_en stage (`flow/top/enable.tcl`) hangs
+each column's scan-enable repair buffers on a branch tree, and a limits
+stage (`flow/top/limits.tcl`) sizes the drivers of pins near their slew or
+load limit. The round 5 flat-timing ECO (`flow/top/skew.tcl`) names cells
+and delay targets of the round 5 layout of commit `55a6489`, where it runs;
+it is outside the build and CI.
 
-The base top's whole run with `--record` on this layout ends in SIGNOFF OPEN (`runs/top-signoff.txt`): 26 checks pass, among them clocks (port skew 31.5 ps against 50), electrical, LVS, routing, levels, mutants, bench and goals. Open are slack, the 'tool:' rows ir (6.89% / 7.27%) and drc (6,959 M4.W.3 markers, the same cause as before, `runs/top-drc-m4w3.rst`). Slack misses in shift on the scan_en bound (-1,489.5 ps at SS, worse than the previous layout's -1,215.3 ps) and, newly, in func and capture on partition 7's request links (-14.8 ps at SS, 12 ends), where the previous layout read +14.9 ps against the views without wires; hold passes (+0.6 ps at FF). The stepping B top, the same layout with stepping B's partition, ends in SIGNOFF OPEN on the same items and its 'tool:' row frozen (`runs/top-b-signoff.txt`). Neither top is signed off.
+The base top's whole run with `--record` on this layout ends in SIGNOFF FAIL (`runs/top-signoff.txt`): 25 checks pass, among them electrical, LVS, routing, levels, mutants, bench and goals. Setup in func and capture passes (+12.3 ps at SS, where the previous layout read -14.8 ps on partition 7's request links, which now read +22.4 ps), and hold passes (+9.2 ps at FF). Failed is clocks, newly: the port registers' skew reads 54.8 ps against 50 (31.5 ps on the previous layout), 30 of 1,399 port registers over, which this repair made worse and did not mend (`signoff/pending`). Open are slack, on the scan_en bound in shift alone (-380.8 ps at SS, against -1,489.5 ps on the previous layout; it passes at TT and FF), and the 'tool:' rows ir (6.89% / 7.27%) and drc (6,945 M4.W.3 markers, the same cause as before, `runs/top-drc-m4w3.rst`). The stepping B top's whole run on this layout had not ended when these figures were written (its first run was ended by the kernel for want of memory); its figures on the previous layout are in `runs/top-b-signoff.txt`. Neither top is signed off.
 
-Timing across both levels now passes in func and capture at SS and FF with
-either partition revision (setup +1.7 ps, hold +7.4 ps; stepping B +4.3 ps
-of hold), and shift hold passes. OpenROAD's extraction, which reads the
-clock trunk and links as sign-off does, still reads -15.1 ps on partition
-7's request links: that partition's clock chain is held to 18.9 ps by its
-credit link, which the router's extraction, the one flat timing reads,
-reads 16 ps worse than OpenROAD's.
+Timing across both levels passes in every mode at SS and FF with either
+partition revision (own flat timing script: setup +8.2 ps at SS, hold +5.6
+ps at FF in func and capture, shift hold +5.9 ps; stepping B +8.2 / +8.5 /
++5.3 ps), and the scan_en fall through both levels meets its 2.5 ns with
++671.4 ps at SS (it read -456.4 ps on the layout of commit 05ff530).
 
-Open beyond sign-off, each in `signoff/pending` with its figure: the clock
-tree through both levels (649.5 ps skew, 798.9 ps insertion at SS; better
-than the 692.0 / 844.6 ps of the previous layout) and the scan_en fall to
-the top's SE pins (-456.4 ps at SS through both levels, worse than the
--254.0 ps of the previous layout, since the top's tree now aims later and
-the bound counts from the mean clock arrival; a buffer tree for scan_en in
-the columns is not built yet). Scan flush and the three captures pass with either partition revision, and so do SLVT share, utilization, idle power (1.6%) and the own IR check (0.99% VDD, 1.38% VSS against 1.8%); the reset check (in_ready 282 cycles after the first edge with rst_n high) and the macro hold test stand from the unchanged RTL and partition netlists.
+Open beyond sign-off, each in `signoff/pending` with its figure: the clock tree through both levels (646.4 ps skew, 797.0 ps insertion at SS; 649.5 / 798.9 ps on the previous layout). Scan flush and the three captures pass with either partition revision, and so do SLVT share, utilization, idle power (1.6%) and the own IR check (0.99% VDD, 1.39% VSS against 1.8%); the reset check (in_ready 282 cycles after the first edge with rst_n high) and the macro hold test stand from the unchanged RTL and partition netlists.
 
 A release run counts the top bench alone: the partitions' release draw
 misses at 25 of 30 (85% needed) on mutants that only the partition bench or
@@ -100,7 +99,7 @@ no bench reaches (`signoff/pending`), and the top cannot pass a release run
 while its 'tool:' rows stay open. `make release` was not run on these
 layouts, and a release from a clean checkout has not been made.
 
-The hand-off of both revisions at both levels was rebuilt on these layouts (`make handoff-base handoff-stepping-b`, after the recorded runs).
+The base revision's hand-off was rebuilt on this layout after its recorded run (`make handoff-base`); the stepping B hand-off waits for its run.
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF per corner, constraints per mode and the sign-off reports.
