@@ -218,13 +218,15 @@ Against the run on the layout of commit 05ff530: setup in func and capture
 from -14.8 to +12.3 ps, hold at FF from +0.6 to +9.2 ps, the scan_en bound
 from -1,489.5 to -380.8 ps at SS, mutants 29 of 30 and 20 of 20 as before.
 Worse: the port registers' clock skew, from 31.5 ps (pass) to 54.8 ps
-(fail). The clock path of u_ingress.skid_beat[319] reads 3.8 ps later on the
-router's extraction than on the layout of commit 05ff530 (718.7 against
-714.9 ps at its leaf), in the east column; the rest is the mean, which this
-round's edits move: the early launch clocks 364 link registers 39 to 93 ps
-earlier, and no partition is clocked later any more. Which share each takes
-was not measured, and the skew is not mended in this round: a new layout
-needs a new pair of whole runs.
+(fail). On the router's extraction, against the layout of commit 05ff530,
+the reported clock path of u_ingress.skid_beat[319] (east column) reads 3.8
+ps later at its leaf (718.7 against 714.9 ps), the timer's latest clock
+arrival at its pin 23.9 ps later, and the mean of the top's 20,539 register
+clock pins 6.5 ps later. The early launch clocks 364 link registers 39 to 93
+ps earlier, and no partition is clocked later any more; the repair ECO,
+which balances the port registers against the mean, runs before both. The
+cause of the 23.9 ps was not found, and the skew is not mended in this
+round: a new layout needs a new pair of whole runs.
 
 The stepping B top's whole run on this layout had not ended when this
 record was written.
