@@ -9,11 +9,10 @@ Run Record: Early Request Links and the scan_en Tree at the Top
 The top of commit 05ff530 missed setup in its sign-off by 14.8 ps at SS on
 partition 7's request links, and its scan_en figures had got worse than
 those stated for the listed shift miss. This record finds the cause of
-both on that layout, mends them in the top's last three stages and gives
-the figures of the new layout (flow of commit 26162f2). Every layout run
-below used 4 threads on four
-pinned cores; the partition layouts and views are those of commits fa22bc7
-and 32a945a, unchanged.
+both on that layout, mends them in the top's stages after its last repair
+and gives the figures of the new layout (flow of commit 26162f2). Every
+layout run below used 4 threads on four pinned cores; the partition layouts
+and views are those of commits fa22bc7 and 32a945a, unchanged.
 
 1 Failing lines before
 ======================
