@@ -74,6 +74,7 @@ Early links and scan_en tree           top        ECO route        +6.1      0  
 Same, sign-off stopped (electrical)    top        sign-off         -382.4    -5,651    +9.2      n/a       n/a      326,303      top-links-enable.rst
 Limits stage                           top        ECO route        +6.2      0         +9.1      n/a       0        326,303      top-links-enable.rst
 Limits stage, whole sign-off           top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      top-signoff.txt
+Limits stage, stepping B top           top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      top-b-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts

@@ -227,8 +227,11 @@ which balances the port registers against the mean, runs before both. The
 cause of the 23.9 ps was not found, and the skew is not mended in this
 round: a new layout needs a new pair of whole runs.
 
-The stepping B top's whole run on this layout had not ended when this
-record was written.
+The stepping B top's second whole run with ``--record`` on the same layout
+(7 jobs, 9,323 s; runs/top-b-signoff.txt) reads the same timing: setup
++12.3 ps at SS in func and capture, hold +9.2 ps at FF, shift -380.8 ps at
+SS; port skew 54.8 ps; mutants 28 of 30 and 20 of 20; drc 6,945 M4.W.3
+markers. ``SIGNOFF FAIL izoard_b (not signed off): 25 passed; failed: clocks; open: frozen, ir, drc, slack; not applicable: antenna, rebuilt, faults, record``
 
 7 Own checks
 ============

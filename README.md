@@ -33,14 +33,14 @@ typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | +12.3 ps in func and capture (-14.8 ps on the previous layout); stepping B top: run not ended | sign-off slack |
+| Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | +12.3 ps in func and capture (-14.8 ps on the previous layout); stepping B top the same | sign-off slack |
 | Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +9.2 ps in func and capture (+0.6 ps on the previous layout), +9.2 ps in shift | sign-off slack |
 | scan_en fall to every scan and macro enable, shift | 1 ns in a partition, 1.5 ns at the top, 2.5 ns through both, after the tester's 3 ns, each counted from the mean clock arrival | +355.4 ps at SS (stepping B +354.7 ps) | -380.8 ps at SS to the top's SE pins (open; +25.7 ps at TT, +261.2 ps at FF; -1,489.5 ps on the previous layout); +671.4 ps at SS through both levels (stepping B +670.9 ps) | sign-off slack; own flat timing script |
 | Setup and hold, flat across both levels | >= 0 | | setup +8.2 ps at SS and hold +5.6 ps at FF in func and capture, shift hold +5.9 ps at FF (stepping B +8.2 / +8.5 / +5.3 ps) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
 | Clock skew / insertion | <= 100 / 600 ps | 51.7 / 257.7 ps, partition alone | 646.4 / 797.0 ps at SS through both levels (open; 415.9 / 518.8 ps at FF; stepping B the same at SS) | partition sign-off clocks; own clock tree script |
-| Port registers' clock skew | <= 50 ps | 16.6 ps | 54.8 ps (fails, base top run; 31.5 ps on the previous layout, worse) | sign-off clocks |
+| Port registers' clock skew | <= 50 ps | 16.6 ps | 54.8 ps in both top runs (fails; 31.5 ps on the previous layout, worse) | sign-off clocks |
 | SLVT share of cells | <= 25% | 13.6% | 0% | own SLVT script, routed layouts |
 | Idle power / full load | <= 15% | 1.6% (1.903 of 117.063 mW standard-cell power) for the whole block | | own idle-power script, routed netlists with SPEF at TT |
 | Static IR drop | 0.7% / 1.8% | 0.43% | own check 0.99% VDD, 1.39% VSS (passes); sign-off 6.89% / 7.27%, which draws each partition's current at one node (open, tool); both levels together 1.42% / 1.82% against 2.5% | sign-off ir; own IR script |
@@ -52,7 +52,7 @@ typical-only SRAM views are estimates.
 | Stepping B ECO, cells added and moved | <= 400 | 181 (172 added, 9 moved) | | sign-off goals |
 | Scan chains | <= 990 flops | 10 chains of up to 971 (stepping B 979) | 100 chains of up to 971; flush and all three captures pass on the routed netlists, with either partition revision | own scan simulation |
 | Macros held in shift | no word written | 0 of 2,304 words changed by a random load (stepping B the same) | | own scan simulation, hold test |
-| Mutants caught | 85% / 70% | 26 of 30 / 19 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B run not ended) | sign-off mutants |
+| Mutants caught | 85% / 70% | 26 of 30 / 19 of 20 (stepping B 27 of 30) | 29 of 30 / 20 of 20 (stepping B 28 of 30) | sign-off mutants |
 
 ## Status
 
@@ -83,7 +83,7 @@ load limit. The round 5 flat-timing ECO (`flow/top/skew.tcl`) names cells
 and delay targets of the round 5 layout of commit `55a6489`, where it runs;
 it is outside the build and CI.
 
-The base top's whole run with `--record` on this layout ends in SIGNOFF FAIL (`runs/top-signoff.txt`): 25 checks pass, among them electrical, LVS, routing, levels, mutants, bench and goals. Setup in func and capture passes (+12.3 ps at SS, where the previous layout read -14.8 ps on partition 7's request links, which now read +22.4 ps), and hold passes (+9.2 ps at FF). Failed is clocks, newly: the port registers' skew reads 54.8 ps against 50 (31.5 ps on the previous layout), 30 of 1,399 port registers over, which this repair made worse and did not mend (`signoff/pending`). Open are slack, on the scan_en bound in shift alone (-380.8 ps at SS, against -1,489.5 ps on the previous layout; it passes at TT and FF), and the 'tool:' rows ir (6.89% / 7.27%) and drc (6,945 M4.W.3 markers, the same cause as before, `runs/top-drc-m4w3.rst`). The stepping B top's whole run on this layout had not ended when these figures were written (its first run was ended by the kernel for want of memory); its figures on the previous layout are in `runs/top-b-signoff.txt`. Neither top is signed off.
+The base top's whole run with `--record` on this layout ends in SIGNOFF FAIL (`runs/top-signoff.txt`): 25 checks pass, among them electrical, LVS, routing, levels, mutants, bench and goals. Setup in func and capture passes (+12.3 ps at SS, where the previous layout read -14.8 ps on partition 7's request links, which now read +22.4 ps), and hold passes (+9.2 ps at FF). Failed is clocks, newly: the port registers' skew reads 54.8 ps against 50 (31.5 ps on the previous layout), 30 of 1,399 port registers over, which this repair made worse and did not mend (`signoff/pending`). Open are slack, on the scan_en bound in shift alone (-380.8 ps at SS, against -1,489.5 ps on the previous layout; it passes at TT and FF), and the 'tool:' rows ir (6.89% / 7.27%) and drc (6,945 M4.W.3 markers, the same cause as before, `runs/top-drc-m4w3.rst`). The stepping B top, the same layout with stepping B's partition, ends in SIGNOFF FAIL on the same items and its 'tool:' row frozen (`runs/top-b-signoff.txt`); its first run on this layout was ended by the kernel for want of memory and was run again. Neither top is signed off.
 
 Timing across both levels passes in every mode at SS and FF with either
 partition revision (own flat timing script: setup +8.2 ps at SS, hold +5.6
@@ -99,7 +99,7 @@ no bench reaches (`signoff/pending`), and the top cannot pass a release run
 while its 'tool:' rows stay open. `make release` was not run on these
 layouts, and a release from a clean checkout has not been made.
 
-The base revision's hand-off was rebuilt on this layout after its recorded run (`make handoff-base`); the stepping B hand-off waits for its run.
+The hand-off of both revisions at both levels was rebuilt on these layouts (`make handoff-base handoff-stepping-b`, after the recorded runs).
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF per corner, constraints per mode and the sign-off reports.
