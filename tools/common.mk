@@ -84,9 +84,11 @@ run_picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -no_init -t
 # Each stage has a stamp that holds one hash over its input files and its
 # settings. The stamp is rewritten only when that hash changes, and the
 # stage's products depend on the stamp alone.
+# A missing input file stops the stamp, as it would stop the stage.
 # $(call content_stamp,STAMP,FILES,SETTINGS)
 content_stamp = mkdir -p $(dir $(1)) && \
-  { sha256sum $(2) && printf '%s\n' '$(3)'; } | sha256sum | cut -c1-64 > $(1).new && \
+  hashes=$$(sha256sum $(2)) && \
+  printf '%s\n' "$$hashes" '$(3)' | sha256sum | cut -c1-64 > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(1) renewed"; fi
 
 .PHONY: FORCE

@@ -166,6 +166,10 @@ $(ECO_B_PARTITION)/final.odb: $(ECO_B_STAMP)/final.hash
 	mkdir -p $(ECO_B_PARTITION)/reports
 	$(eco_b_env) $(call run_pnr,$(ECO_B_FLOW)/final.tcl,$(ECO_B_PARTITION)/final.log)
 
+# Files that a stage writes beside its database
+$(ECO_B_PARTITION)/scan_chains.txt: $(ECO_B_PARTITION)/detail.odb ;
+$(addprefix $(ECO_B_PARTITION)/final,.def .v .sdc .spef): $(ECO_B_PARTITION)/final.odb ;
+
 .PHONY: eco-b-patch eco-b-layout eco-b-final
 eco-b-patch: $(ECO_B_PARTITION)/patch.txt
 eco-b-layout: $(ECO_B_PARTITION)/detail.odb

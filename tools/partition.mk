@@ -119,6 +119,11 @@ $(PARTITION_DIR)/final.odb: $(PARTITION_STAMP)/eco.hash
 	mkdir -p $(PARTITION_DIR)/reports
 	$(partition_env) $(call run_pnr,$(PARTITION_FLOW)/eco.tcl,$(PARTITION_DIR)/eco.log)
 
+# Files that a stage writes beside its database
+$(PARTITION_DIR)/floorplan.def: $(PARTITION_DIR)/floorplan.odb ;
+$(PARTITION_DIR)/place.def $(PARTITION_DIR)/scan_chains.txt: $(PARTITION_DIR)/place.odb ;
+$(addprefix $(PARTITION_DIR)/final,.def .v .sdc .spef): $(PARTITION_DIR)/final.odb ;
+
 .PHONY: partition-floorplan partition-place partition-cts partition-route partition-detail partition-final
 partition-floorplan: $(PARTITION_DIR)/floorplan.odb
 partition-place: $(PARTITION_DIR)/place.odb

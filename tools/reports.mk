@@ -33,11 +33,11 @@ report_inputs = --sta "$(REPORT_STA)" \
 .PHONY: reports report-slvt report-utilization report-clock-tree report-flat-timing report-idle-power report-ir-spread
 reports: report-slvt report-utilization report-clock-tree report-flat-timing report-idle-power report-ir-spread
 
-report-slvt:
+report-slvt: $(REPORT_PARTITION_DEF) $(REPORT_TOP_DEF)
 	python3 flow/reports/slvt_share.py $(REPORT_PARTITION_DEF)
 	python3 flow/reports/slvt_share.py $(REPORT_TOP_DEF)
 
-report-utilization:
+report-utilization: $(REPORT_PARTITION_FLOORPLAN) $(REPORT_PARTITION_DEF)
 	python3 flow/reports/utilization.py --lef $(REPORT_LEFS) \
 	  --floorplan $(REPORT_PARTITION_FLOORPLAN) --final $(REPORT_PARTITION_DEF)
 
@@ -45,11 +45,13 @@ report-utilization:
 # Reports from the flat hierarchy in the timer
 # ---------------------------------------------------------------------------
 
-report-clock-tree:
+report_files = $(REPORT_TOP_NETLIST) $(REPORT_PARTITION_NETLIST) $(REPORT_TOP_SPEF) $(REPORT_PARTITION_SPEF)
+
+report-clock-tree: $(report_files)
 	python3 flow/reports/clock_tree.py $(report_inputs) --work $(REPORT_DIR)/clock_tree \
 	  --sdc constraints/izoard_func.sdc $(REPORT_CORNERS)
 
-report-flat-timing:
+report-flat-timing: $(report_files)
 	python3 flow/reports/flat_timing.py $(report_inputs) --work $(REPORT_DIR)/flat_timing \
 	  $(REPORT_MODES) $(REPORT_CORNERS)
 
@@ -118,7 +120,7 @@ $(foreach edge,$(POWER_EDGES),$(POWER_DIR)/from_$(edge).saif): $(POWER_DIR)/from
 	  || { tail -20 $(POWER_DIR)/from_$*.log; exit 1; }; \
 	mv $@.part $@
 
-report-idle-power: $(foreach edge,$(POWER_EDGES),$(POWER_DIR)/from_$(edge).saif)
+report-idle-power: $(foreach edge,$(POWER_EDGES),$(POWER_DIR)/from_$(edge).saif) $(report_files)
 	python3 flow/reports/idle_power.py --sta "$(REPORT_STA)" \
 	  --top-netlist $(REPORT_TOP_NETLIST) --partition-netlist $(REPORT_PARTITION_NETLIST) \
 	  $(if $(REPORT_NO_SPEF),,--top-spef $(REPORT_TOP_SPEF) --partition-spef $(REPORT_PARTITION_SPEF)) \
@@ -139,7 +141,7 @@ PARTITION_POWER_MW  = $(shell python3 -c "import json; print(json.load(open('bui
 # The top's share of the drop, from its limits
 TOP_IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/izoard.limits.toml)
 
-report-ir-spread:
+report-ir-spread: $(REPORT_TOP_DEF) $(REPORT_TOP_DIR)/bumps.txt $(PARTITION_LEF)
 	python3 flow/reports/ir_spread.py --def $(REPORT_TOP_DEF) \
 	  --lef $(SC_LEF) $(PARTITION_LEF) --bumps $(REPORT_TOP_DIR)/bumps.txt \
 	  --power $(REPORT_TOP_SIGNOFF)/power/instances.tsv \

@@ -43,7 +43,7 @@ $(SCAN_SIM_DIR)/cells.v: $(SCAN_CELL_LIBS)
 .PHONY: scan-sim scan-sim-partition scan-sim-partition-hold scan-sim-top
 scan-sim: scan-sim-partition scan-sim-partition-hold scan-sim-top
 
-scan-sim-partition: $(SCAN_SIM_DIR)/cells.v
+scan-sim-partition: $(SCAN_SIM_DIR)/cells.v $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_CHAINS)
 	@test -f "$(SCAN_PARTITION_NETLIST)" || { echo "scan: no netlist $(SCAN_PARTITION_NETLIST)"; exit 1; }
 	@test -f "$(SCAN_PARTITION_CHAINS)" || { echo "scan: no chain list $(SCAN_PARTITION_CHAINS)"; exit 1; }
 	poppy sim --threads $(SCAN_THREADS) -nospecify --timescale 1ns/1ps +incdir+tb/scan $(SCAN_SIM_DIR)/cells.v tb/scan/scan_cells.sv $(SCAN_MACROS) \
@@ -51,14 +51,15 @@ scan-sim-partition: $(SCAN_SIM_DIR)/cells.v
 	  +chains=$(SCAN_PARTITION_CHAINS)
 
 # Reset and sweep on clk_core, a random load, then every macro word compared
-scan-sim-partition-hold: $(SCAN_SIM_DIR)/cells.v
+scan-sim-partition-hold: $(SCAN_SIM_DIR)/cells.v $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_CHAINS)
 	@test -f "$(SCAN_PARTITION_NETLIST)" || { echo "scan: no netlist $(SCAN_PARTITION_NETLIST)"; exit 1; }
 	@test -f "$(SCAN_PARTITION_CHAINS)" || { echo "scan: no chain list $(SCAN_PARTITION_CHAINS)"; exit 1; }
 	poppy sim --threads $(SCAN_THREADS) -nospecify --timescale 1ns/1ps +incdir+tb/scan $(SCAN_SIM_DIR)/cells.v tb/scan/scan_cells.sv $(SCAN_MACROS) \
 	  $(SCAN_PARTITION_NETLIST) tb/scan/scan_partition_tb.sv --top scan_partition_tb --seed $(SCAN_SEED) \
 	  +chains=$(SCAN_PARTITION_CHAINS) +test=hold
 
-scan-sim-top: $(SCAN_SIM_DIR)/cells.v
+scan-sim-top: $(SCAN_SIM_DIR)/cells.v $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_CHAINS) \
+              $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS)
 	@for file in $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS); do \
 	  test -f $$file || { echo "scan: no $$file"; exit 1; }; done
 	python3 tb/scan/clock_tree.py --top $(SCAN_TOP_NETLIST) --partition $(SCAN_PARTITION_NETLIST) \

@@ -59,40 +59,9 @@ top_inputs_columns   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture_columns.tcl $(T
                         flow/partition/picture_legend.tcl
 top_inputs_clock     := $(TOP_DIR)/7_eco.odb flow/partition/picture_clock.tcl flow/partition/picture_legend.tcl
 
-# The partition's views are hashed with every stage but are not made from
-# here: the partition's own targets build them, and a missing view stops the
-# stamp
+# Every stage reads the partition's views, which the partition's own rules
+# build
 top_views := $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
-
-TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix margin enable limits write
-
-$(TOP_STAMP)/synth.hash: $(top_inputs_synth) FORCE
-	@$(call content_stamp,$@,$(top_inputs_synth) $(PARTITION_LIB),\
-	  "$(SYNTH_LIBS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)")
-
-$(foreach stage,$(TOP_LAYOUT_STAGES),$(TOP_STAMP)/$(stage).hash): \
-$(TOP_STAMP)/%.hash: $(TOP_FLOW)/config.tcl $(TOP_SDCS) tools/hooks/net_layers.tcl FORCE
-	@$(call content_stamp,$@,$(top_inputs_$*) $(top_views) $(TOP_FLOW)/config.tcl $(TOP_SDCS) tools/hooks/net_layers.tcl,\
-	  $(top_env) $(PLATFORM_DIR))
-
-$(TOP_STAMP)/gds.hash: $(top_inputs_gds) FORCE
-	@$(call content_stamp,$@,$(top_inputs_gds) $(KLAYOUT_TECH) $(CELL_GDS) $(PARTITION_GDS) $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF),)
-
-$(TOP_STAMP)/picture.hash: $(top_inputs_picture) FORCE
-	@$(call content_stamp,$@,$(top_inputs_picture) $(PARTITION_LEF),)
-
-$(TOP_STAMP)/columns.hash $(TOP_STAMP)/clock.hash: \
-$(TOP_STAMP)/%.hash: FORCE
-	@$(call content_stamp,$@,$(top_inputs_$*) $(PARTITION_LEF),$(top_layout_picture))
-$(TOP_STAMP)/columns.hash: $(top_inputs_columns)
-$(TOP_STAMP)/clock.hash: $(top_inputs_clock)
-
-# Each stamp waits for the products that it hashes
-$(foreach stage,$(TOP_LAYOUT_STAGES),$(eval $(TOP_STAMP)/$(stage).hash: $(top_inputs_$(stage))))
-
-# ---------------------------------------------------------------------------
-# Synthesis
-# ---------------------------------------------------------------------------
 
 # The partition is a cell of its slow view. Before that view exists, its RTL
 # declares the ports of a black box (make top-synth TOP_BLACKBOX=1).
@@ -105,6 +74,36 @@ top_synth_files  := $(TOP_FILES)
 top_synth_boxes  :=
 top_synth_macros := $(PARTITION_LIB)
 endif
+
+TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix margin enable limits write
+
+$(TOP_STAMP)/synth.hash: $(top_inputs_synth) $(top_synth_macros) FORCE
+	@$(call content_stamp,$@,$(top_inputs_synth) $(top_synth_macros),\
+	  "$(SYNTH_LIBS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)")
+
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(TOP_STAMP)/$(stage).hash): \
+$(TOP_STAMP)/%.hash: $(TOP_FLOW)/config.tcl $(TOP_SDCS) tools/hooks/net_layers.tcl $(top_views) FORCE
+	@$(call content_stamp,$@,$(top_inputs_$*) $(top_views) $(TOP_FLOW)/config.tcl $(TOP_SDCS) tools/hooks/net_layers.tcl,\
+	  $(top_env) $(PLATFORM_DIR))
+
+$(TOP_STAMP)/gds.hash: $(top_inputs_gds) $(PARTITION_GDS) $(PARTITION_LEF) FORCE
+	@$(call content_stamp,$@,$(top_inputs_gds) $(KLAYOUT_TECH) $(CELL_GDS) $(PARTITION_GDS) $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF),)
+
+$(TOP_STAMP)/picture.hash: $(top_inputs_picture) $(PARTITION_LEF) FORCE
+	@$(call content_stamp,$@,$(top_inputs_picture) $(PARTITION_LEF),)
+
+$(TOP_STAMP)/columns.hash $(TOP_STAMP)/clock.hash: \
+$(TOP_STAMP)/%.hash: $(PARTITION_LEF) FORCE
+	@$(call content_stamp,$@,$(top_inputs_$*) $(PARTITION_LEF),$(top_layout_picture))
+$(TOP_STAMP)/columns.hash: $(top_inputs_columns)
+$(TOP_STAMP)/clock.hash: $(top_inputs_clock)
+
+# Each stamp waits for the products that it hashes
+$(foreach stage,$(TOP_LAYOUT_STAGES),$(eval $(TOP_STAMP)/$(stage).hash: $(top_inputs_$(stage))))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
 
 $(TOP_DIR)/synth.v: $(TOP_STAMP)/synth.hash
 	mkdir -p $(TOP_DIR)
@@ -160,6 +159,11 @@ $(foreach stage,$(TOP_LAYOUT_STAGES),\
 $(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/timing.tcl
 	mkdir -p $(TOP_DIR)/reports
 	$(top_env) TIMING_STAGE=3_place $(call top_pnr,$(TOP_FLOW)/timing.tcl,$(TOP_DIR)/3_place_timing.log)
+
+# Files that a stage writes beside its database
+$(TOP_DIR)/bumps.txt: $(TOP_DIR)/2_power.odb ;
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/3_place.odb ;
+$(addprefix $(TOP_DIR)/final,.def .v .spef): $(TOP_DIR)/7_eco.odb ;
 
 .PHONY: top-floorplan top-power top-place top-timing top-cts top-route top-final top-eco
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -241,7 +245,7 @@ TOP_VIEWS := $(TOP_DIR)/views
 top_view_env = TOP_BUILD=$(TOP_DIR) TOP_SDC=$(TOP_SDC) VIEW_DIR=$(TOP_VIEWS) \
                PARTITION_VIEWS=$(PARTITION_VIEWS) THREADS=$(TOP_THREADS)
 
-$(TOP_VIEWS)/izoard.lef: $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/views.tcl
+$(TOP_VIEWS)/izoard.lef: $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/views.tcl $(PARTITION_LEF)
 	mkdir -p $(TOP_VIEWS)
 	$(top_view_env) VIEW_CORNER=lef $(call top_pnr,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/abstract.log)
 
@@ -359,5 +363,5 @@ top-early: $(TOP_DIR)/3_place.odb
 top-signoff-timing: $(TOP_DIR)/7_eco.odb
 	$(SIGNOFF) run signoff/izoard.toml --only timing --out $(TOP_DIR)/signoff-timing
 
-top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/final.gds
+top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/final.gds $(PARTITION_VIEW_FILES)
 	$(SIGNOFF) run signoff/izoard.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_DIR)/$(SIGNOFF_FOLDER)
