@@ -8,6 +8,14 @@ RESET_CHECK_SEEDS   ?= 1 2 3 4
 RESET_CHECK_CYCLES  ?= 4
 RESET_CHECK_THREADS ?= 3
 
+# Blocks of the top that start at 1 in ones_start_in_reset, whose reset block
+# starts at 0. With every bit at 1 the reset synchronizer starts released, and
+# the top's first edges rewrite most registers before reset reaches them,
+# which hides a register that reset leaves alone.
+RESET_CHECK_ONES_MODULES = izoard_clock_root izoard_clock_gate izoard_ingress izoard_hash izoard_crossbar \
+                           izoard_request_link izoard_merge_queue izoard_lane_packer izoard_spill_lane \
+                           izoard_counters izoard_gate_control izoard_partition
+
 RESET_CHECK_FILES = $(RESET_CHECK_RTL)/common/izoard_pkg.sv \
                     $(RESET_CHECK_RTL)/partition/izoard_partition_pkg.sv \
                     $(filter-out %_pkg.sv,$(sort $(wildcard $(RESET_CHECK_RTL)/common/*.sv) \
@@ -36,5 +44,7 @@ reset-check:
 	@mkdir -p $(RESET_CHECK_DIR)
 	@failed=0; \
 	$(call reset_check_run,unknown_start,1,) \
+	$(call reset_check_run,ones_start,1,--two-state=1 --two-state-module izoard) \
+	$(call reset_check_run,ones_start_in_reset,1,--x-initial 0 --two-state=1 $(foreach module,$(RESET_CHECK_ONES_MODULES),--two-state-module $(module))) \
 	$(foreach seed,$(RESET_CHECK_SEEDS),$(call reset_check_run,random_start_$(seed),$(seed),--two-state=random:$(seed) --two-state-module izoard)) \
 	test $$failed -eq 0
