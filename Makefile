@@ -27,7 +27,7 @@ RTL_TOP       := $(sort $(wildcard rtl/top/*.sv))
 # ---------------------------------------------------------------------------
 
 .PHONY: test
-test: lock model-test script-test lint bench eco-b-ci partition-place place-checks floorplan-check equivalence early
+test: lock model-test script-test lint reset-check bench eco-b-ci partition-place place-checks floorplan-check equivalence early
 	@echo "make test: every step passed"
 
 .PHONY: lock

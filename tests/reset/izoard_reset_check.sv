@@ -13,6 +13,7 @@ module izoard_reset_check;
   localparam int READY_LIMIT    = 400;
   localparam int RESULT_LIMIT   = 100;
   localparam int QUIET_CYCLES   = 100;
+  localparam int RESPONSE_LIMIT = 300;
   localparam int ROWS           = 8;
 
   // ---------------------------------------------------------------------------
@@ -92,6 +93,39 @@ module izoard_reset_check;
   wire [PARTITIONS-1:0] stat_idle       = dut.stat_idle;
 
   // ---------------------------------------------------------------------------
+  // Counters expected after the two beats
+  // ---------------------------------------------------------------------------
+
+  // Each partition takes one left row into tables that the sweep after reset
+  // has zeroed, Bloom words included, so the row is a sure miss and is emitted.
+  localparam logic [31:0] PARTITION_EXPECTED [PARTITION_COUNTERS] = '{
+    32'd0,  // right_rows
+    32'd0,  // right_inserted
+    32'd0,  // right_duplicates
+    32'd0,  // right_spills
+    32'd1,  // left_rows
+    32'd1,  // bloom_skips
+    32'd0,  // left_matched
+    32'd0,  // left_duplicates
+    32'd1,  // left_emitted
+    32'd0   // left_spills
+  };
+
+  // The READ_COUNTERS beat and its command reach the counters together and
+  // count at the edge that takes the sample, so the response holds neither.
+  // Every row ID transferred long before the command.
+  localparam logic [31:0] TOP_EXPECTED [TOP_COUNTERS] = '{
+    32'd2,  // beats
+    32'd0,  // right_rows
+    32'd8,  // left_rows
+    32'd0,  // commands
+    32'd0,  // reserved_beats
+    32'd0,  // unknown_commands
+    32'd8,  // rows_emitted
+    32'd0   // rows_spilled
+  };
+
+  // ---------------------------------------------------------------------------
   // Bookkeeping
   // ---------------------------------------------------------------------------
 
@@ -101,11 +135,13 @@ module izoard_reset_check;
   int  release_cycle = -1;
   bit  released;
   bit  sent;
+  bit  command_sent;
   int  ready_cycle = -1;
   int  reset_edges [PARTITIONS];
   int  credits [PARTITIONS];
   bit  partition_out [PARTITIONS];
   int  seen [ROWS];
+  int  responses [PARTITIONS+1];
   logic [31:0] row_ids [ROWS];
 
   function automatic void fail(string text);
@@ -213,7 +249,11 @@ module izoard_reset_check;
         end
       end
       if (spill_valid === 1'b1) begin
-        fail($sformatf("spill of type %0d, row %h", spill_type, spill_row_id));
+        if (command_sent && spill_type === RES_RESPONSE) begin
+          check_response();
+        end else begin
+          fail($sformatf("spill of type %0d, row %h", spill_type, spill_row_id));
+        end
       end
     end
   end
@@ -226,6 +266,68 @@ module izoard_reset_check;
       end
     end
     fail($sformatf("row %h emitted but never sent", row_id));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Counter responses
+  // ---------------------------------------------------------------------------
+
+  function automatic int source_beats(int source);
+    return (source == PARTITIONS) ? TOP_COUNTERS : PARTITION_COUNTERS;
+  endfunction
+
+  function automatic string source_name(int source);
+    return (source == PARTITIONS) ? "top" : $sformatf("partition %0d", source);
+  endfunction
+
+  function automatic void check_response();
+    int          source;
+    int          index;
+    int          position;
+    logic [31:0] expected;
+
+    if ($isunknown({spill_key, spill_row_id})) begin
+      fail($sformatf("unknown response: key %h row %h", spill_key, spill_row_id));
+      return;
+    end
+    source = int'(spill_row_id[31:28]);
+    index  = int'(spill_row_id[27:24]);
+    if (source > PARTITIONS) begin
+      fail($sformatf("response from source %0d, row %h", source, spill_row_id));
+      return;
+    end
+    position = responses[source];
+    responses[source]++;
+    if (position >= source_beats(source)) begin
+      fail($sformatf("%s: response beat %0d after its last, row %h", source_name(source), position, spill_row_id));
+      return;
+    end
+
+    // Layout
+    if (index != position) begin
+      fail($sformatf("%s: counter %0d in response beat %0d", source_name(source), index, position));
+      return;
+    end
+    if (spill_row_id[0] != (index == source_beats(source) - 1)) begin
+      fail($sformatf("%s: counter %0d with last bit %b", source_name(source), index, spill_row_id[0]));
+    end
+    if (spill_row_id[23:1] != '0 || spill_key[63:32] != '0) begin
+      fail($sformatf("%s: counter %0d with bits set outside its fields: key %h row %h",
+                     source_name(source), index, spill_key, spill_row_id));
+    end
+
+    // Value
+    expected = (source == PARTITIONS) ? TOP_EXPECTED[index] : PARTITION_EXPECTED[index];
+    if (spill_key[31:0] != expected) begin
+      fail($sformatf("%s: counter %0d reads %0d, expected %0d", source_name(source), index, spill_key[31:0], expected));
+    end
+  endfunction
+
+  function automatic bit responses_complete();
+    for (int source = 0; source <= PARTITIONS; source++) begin
+      if (responses[source] < source_beats(source)) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -288,12 +390,41 @@ module izoard_reset_check;
 
     // Idle again: gates closed, partitions idle, no output activity
     repeat (QUIET_CYCLES) @(negedge clk_core);
-    if (gate_enable !== '0 || stat_idle !== '1 || in_ready !== 1'b1 || out_valid !== 4'b0000 || spill_valid !== 1'b0) begin
-      fail($sformatf("not idle after the rows: gate_enable %b stat_idle %b in_ready %b out_valid %b spill_valid %b",
-                     gate_enable, stat_idle, in_ready, out_valid, spill_valid));
+    check_idle("the rows");
+
+    // Counter read
+    in_type       = BEAT_CONFIG;
+    in_lane_valid = 4'b0001;
+    in_key        = '0;
+    in_key[7:0]   = CMD_READ_COUNTERS;
+    in_row_id     = '0;
+    in_valid      = 1'b1;
+    while (in_ready !== 1'b1) @(negedge clk_core);
+    @(posedge clk_core);
+    #0.1;
+    in_valid     = 1'b0;
+    command_sent = 1'b1;
+
+    for (int i = 0; i < RESPONSE_LIMIT && !responses_complete(); i++) begin
+      @(negedge clk_core);
     end
+    $display("[%0d] %0d counter response beats", cycle, responses.sum());
+    repeat (QUIET_CYCLES) @(negedge clk_core);
+    for (int source = 0; source <= PARTITIONS; source++) begin
+      if (responses[source] != source_beats(source)) begin
+        fail($sformatf("%s: %0d response beats, expected %0d", source_name(source), responses[source], source_beats(source)));
+      end
+    end
+    check_idle("the counter read");
     finish_check();
   end
+
+  task automatic check_idle(string after);
+    if (gate_enable !== '0 || stat_idle !== '1 || in_ready !== 1'b1 || out_valid !== 4'b0000 || spill_valid !== 1'b0) begin
+      fail($sformatf("not idle after %s: gate_enable %b stat_idle %b in_ready %b out_valid %b spill_valid %b",
+                     after, gate_enable, stat_idle, in_ready, out_valid, spill_valid));
+    end
+  endtask
 
   // Watchdog
   initial begin
