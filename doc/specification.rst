@@ -808,6 +808,14 @@ Its sustained workload builds and then probes uniformly hashed keys within the
 rated fragment size, about half of them present or repeated, and prints the
 probe rate and the latency.
 
+The ports of both levels, elaborated from the RTL, must match the port tables
+of the interface document in name, direction and width. The reset check runs
+the top with its partitions from an unknown start, from starts with every bit
+at 1 or drawn at random, and from a start with every block at 1 and the reset
+block at 0, so that reset holds every register from the first edge.
+After two beats of rows it reads every counter and compares each value with
+section 5.
+
 10 Stepping B
 =============
 

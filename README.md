@@ -114,8 +114,10 @@ The test command, which CI runs from `.ci/run`, is
 
     make test
 
-It runs the lock comparison, the model and script tests, elaboration at NB =
-6, 8 and 10, the bench with coverage and mutants, elaboration and the bench
+It runs the lock comparison, the model and script tests (among them the
+elaborated ports of both levels against the interface tables), elaboration at
+NB = 6, 8 and 10, the reset check with its counter read, the bench with
+coverage and mutants, elaboration and the bench
 runs of stepping B at both levels, the partition through placement with its
 constraint, macro, supply, floorplan and scan checks, equivalence of the
 placed partition with the RTL, and early sign-off of both levels. `make
