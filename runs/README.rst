@@ -75,6 +75,10 @@ Same, sign-off stopped (electrical)    top        sign-off         -382.4    -5,
 Limits stage                           top        ECO route        +6.2      0         +9.1      n/a       0        326,303      top-links-enable.rst
 Limits stage, whole sign-off           top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      top-signoff.txt
 Limits stage, stepping B top           top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      top-b-signoff.txt
+Empty build folder, partition          partition  sign-off         +83.2     0         +9.8      0         0        33,997       clean-build.rst
+Empty build folder, stepping B ECO     partition  sign-off         +27.1     0         +8.6      n/a       0        33,997       clean-build.rst
+Empty build folder, top                top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      clean-build.rst
+Empty build folder, stepping B top     top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      clean-build.rst
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
