@@ -90,20 +90,37 @@ top-early-synth:
 # sign-off command refuses --record and --release in one run. A release run
 # writes to folders of its own (SIGNOFF_FOLDER), so that the recorded
 # reports, which the top's levels check and the own checks read, stay.
+#
+# The steps run in one make, two recipes at a time (SIGNOFF_PARALLEL), so
+# that the two tops' sign-off runs, about 17 GB each, go side by side at
+# SIGNOFF_JOBS each and keep 15 cores busy. One after another they take
+# about six hours, side by side about three and a half. Each step's verdict
+# is read from make's log (build/signoff.log) and listed at the end.
 SIGNOFF_STEPS := partition-signoff top-signoff \
                  eco-b-signoff eco-b-checks eco-b-equivalence eco-b-scan top-b-signoff \
                  scan-sim reset-check reports
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_JOBS  ?= 8
+SIGNOFF_JOBS  ?= 7
 SIGNOFF_FOLDER ?= signoff
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_LOG := build/$(SIGNOFF_FOLDER).log
 
 .PHONY: signoff
 signoff:
+	@mkdir -p build
+	@{ $(MAKE) -k -j$(SIGNOFF_PARALLEL) $(SIGNOFF_STEPS) 2>&1; echo "exit $$?"; } | tee $(SIGNOFF_LOG)
+	@status=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	case "$$status" in "exit "*) ;; *) echo "make signoff: no exit status in $(SIGNOFF_LOG)"; exit 1;; esac; \
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
+	  if grep -q -e ": $$step\] Error" -e "Target '$$step' not remade" -e "No rule to make target '$$step'" $(SIGNOFF_LOG); then \
+	    echo "make signoff: step $$step failed"; failed="$$failed $$step"; \
+	  else \
+	    echo "make signoff: step $$step passed"; \
+	  fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ "$$status" != "exit 0" ]; then echo "make signoff: make ended with $$status"; exit 1; fi
 
 .PHONY: release
 release:
