@@ -120,5 +120,5 @@ if {[llength $drivers]} {
 }
 report_check_types -max_slew -max_capacitance > $build_dir/reports/7_5_limits.rpt
 
-# write.tcl takes this database and writes the final files.
+# ports.tcl takes this database.
 write_db $build_dir/7_5_limits.odb

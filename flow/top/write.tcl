@@ -4,7 +4,7 @@
 
 source flow/top/config.tcl
 
-read_db $build_dir/7_5_limits.odb
+read_db $build_dir/7_6_ports.odb
 read_timing_views {slow fast}
 read_constraints 1
 apply_routing_layers
