@@ -52,7 +52,8 @@ top_inputs_fix       := $(TOP_DIR)/7_1_repair.odb $(TOP_DIR)/repair/final.spef $
 top_inputs_margin    := $(TOP_DIR)/7_2_fix.odb $(TOP_DIR)/fix/final.spef $(TOP_FLOW)/margin.tcl $(TOP_FLOW)/eco_route.tcl
 top_inputs_enable    := $(TOP_DIR)/7_3_margin.odb $(TOP_FLOW)/enable.tcl $(TOP_FLOW)/eco_route.tcl
 top_inputs_limits    := $(TOP_DIR)/7_4_enable.odb $(TOP_FLOW)/limits.tcl $(TOP_FLOW)/eco_route.tcl
-top_inputs_write     := $(TOP_DIR)/7_5_limits.odb $(TOP_FLOW)/write.tcl
+top_inputs_ports     := $(TOP_DIR)/7_5_limits.odb $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/eco_route.tcl
+top_inputs_write     := $(TOP_DIR)/7_6_ports.odb $(TOP_FLOW)/write.tcl
 top_inputs_gds       := $(TOP_DIR)/7_eco.odb flow/partition/gds.py flow/reports/gds_vias.py
 top_inputs_picture   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
 top_inputs_columns   := $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture_columns.tcl $(TOP_FLOW)/cones.tcl $(TOP_FLOW)/config.tcl \
@@ -75,7 +76,7 @@ top_synth_boxes  :=
 top_synth_macros := $(PARTITION_LIB)
 endif
 
-TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix margin enable limits write
+TOP_LAYOUT_STAGES := floorplan power place cts route final eco fix margin enable limits ports write
 
 $(TOP_STAMP)/synth.hash: $(top_inputs_synth) $(top_synth_macros) FORCE
 	@$(call content_stamp,$@,$(top_inputs_synth) $(top_synth_macros),\
@@ -143,6 +144,7 @@ top_db_fix       := 7_2_fix
 top_db_margin    := 7_3_margin
 top_db_enable    := 7_4_enable
 top_db_limits    := 7_5_limits
+top_db_ports     := 7_6_ports
 top_db_write     := 7_eco
 
 # The repair ECO and the last repair also read the router's repair
