@@ -291,9 +291,13 @@ top-b-gds: $(TOP_B_DIR)/final.gds
 top-b-views: $(TOP_B_VIEW_FILES)
 
 # Sign-off of the stepping B top: the base top's layout, the stepping B
-# partition's views and GDS, the patched sources and benches
+# partition's views and GDS, the patched sources and benches. The list of
+# those views is written out here: a prerequisite list is expanded when the
+# rule is read, before eco_b.mk, which names them, is included.
+PARTITION_B_VIEW_FILES := $(addprefix $(PARTITION_B_VIEWS)/izoard_partition,.lef .gds _ss.lib _tt.lib _ff.lib)
+
 .PHONY: top-b-signoff
-top-b-signoff: eco-b-tree $(TOP_DIR)/7_eco.odb $(TOP_B_DIR)/final.gds $(ECO_B_VIEW_FILES)
+top-b-signoff: eco-b-tree $(TOP_DIR)/7_eco.odb $(TOP_B_DIR)/final.gds $(PARTITION_B_VIEW_FILES)
 	$(SIGNOFF) run signoff/izoard_b.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TOP_B_DIR)/$(SIGNOFF_FOLDER)
 
 # ---------------------------------------------------------------------------
