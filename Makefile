@@ -94,8 +94,10 @@ top-early-synth:
 # The steps run in one make, two recipes at a time (SIGNOFF_PARALLEL), so
 # that the two tops' sign-off runs, about 17 GB each, go side by side at
 # SIGNOFF_JOBS each and keep 15 cores busy. One after another they take
-# about six hours, side by side about three and a half. Each step's verdict
-# is read from make's log (build/signoff.log) and listed at the end.
+# about six hours, side by side about three and a half. The steps that read
+# the sign-off runs' outputs (SIGNOFF_AFTER: the own IR check reads the top's
+# power and drop) run in a second make once the first has ended. Each step's
+# verdict is read from make's log (build/signoff.log) and listed at the end.
 SIGNOFF_STEPS := partition-signoff top-signoff \
                  eco-b-signoff eco-b-checks eco-b-equivalence eco-b-scan top-b-signoff \
                  scan-sim reset-check reports
@@ -103,12 +105,16 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS  ?= 7
 SIGNOFF_FOLDER ?= signoff
 SIGNOFF_PARALLEL ?= 2
+SIGNOFF_AFTER := reports
 SIGNOFF_LOG := build/$(SIGNOFF_FOLDER).log
 
 .PHONY: signoff
 signoff:
 	@mkdir -p build
-	@{ $(MAKE) -k -j$(SIGNOFF_PARALLEL) $(SIGNOFF_STEPS) 2>&1; echo "exit $$?"; } | tee $(SIGNOFF_LOG)
+	@{ first=0; after=0; \
+	   $(MAKE) -k -j$(SIGNOFF_PARALLEL) $(filter-out $(SIGNOFF_AFTER),$(SIGNOFF_STEPS)) 2>&1 || first=$$?; \
+	   $(if $(filter $(SIGNOFF_AFTER),$(SIGNOFF_STEPS)),$(MAKE) -k $(filter $(SIGNOFF_AFTER),$(SIGNOFF_STEPS)) 2>&1 || after=$$?;) \
+	   echo "exit $$((first > after ? first : after))"; } | tee $(SIGNOFF_LOG)
 	@status=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	case "$$status" in "exit "*) ;; *) echo "make signoff: no exit status in $(SIGNOFF_LOG)"; exit 1;; esac; \
 	failed=""; \
