@@ -94,7 +94,7 @@ top-early-synth:
 # The steps run in one make, two recipes at a time (SIGNOFF_PARALLEL), so
 # that the two tops' sign-off runs, about 17 GB each, go side by side at
 # SIGNOFF_JOBS each and keep 15 cores busy. One after another they take
-# about six hours, side by side about three and a half. The steps that read
+# about six hours, side by side about three. The steps that read
 # the sign-off runs' outputs (SIGNOFF_AFTER: the own IR check reads the top's
 # power and drop) run in a second make once the first has ended. Each step's
 # verdict is read from make's log (build/signoff.log) and listed at the end.

@@ -70,8 +70,15 @@ column's tree, so that those registers launch 39 to 93 ps earlier at SS
 (links 2, 3, 6 and 7 on the present layout); no partition takes a clock
 chain of its own. The top's registers on port paths (1,399, the scan ports
 and the reset aside) are held within 50 ps of the mean clock arrival of all
-registers by sign-off's clocks check: the repair ECO delays the clock leaves
-of the early port registers.
+registers at every corner, which sign-off's clocks check confirms: the
+repair ECO delays the clock leaves of early port registers, and the last
+layout stage, after every stage that moves a clock pin or sizes a cell on a
+clock net, measures every port register again, sizes the clock gate above
+late ones and stops above 45 ps. On the present layout (top of commit
+d48cf61) they lie between -22.8 and +42.3 ps of the mean at SS and between
+-21.3 and +28.5 ps at FF, as OpenROAD's extraction of the final layout
+reads them one corner at a time; sign-off's clocks check reads the same
+latest figures.
 
 The partition alone, with its own clock pin as the root, has 257.7 ps of
 insertion and 51.7 ps of skew at SS. Its timing views give the tree's shortest

@@ -79,6 +79,11 @@ Empty build folder, partition          partition  sign-off         +83.2     0  
 Empty build folder, stepping B ECO     partition  sign-off         +27.1     0         +8.6      n/a       0        33,997       clean-build.rst
 Empty build folder, top                top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      clean-build.rst
 Empty build folder, stepping B top     top        sign-off         -380.8    -5,622    +9.2      0         6,945    326,303      clean-build.rst
+Port registers' clock stage            top        ECO route        +6.2      0         +9.1      n/a       0        326,303      top-ports.rst
+make signoff, partition                partition  sign-off         +83.2     0         +9.8      0         0        33,997       partition-signoff.txt
+make signoff, stepping B ECO           partition  sign-off         +27.1     0         +8.6      n/a       0        33,997       partition-b-signoff.txt
+make signoff, top                      top        sign-off         -380.7    -5,618    +9.0      0         6,945    326,303      top-signoff.txt
+Same layout, stepping B top            top        sign-off         -380.7    -5,618    +9.0      0         6,945    326,303      top-b-signoff.txt
 =====================================  =========  ===============  ========  ========  ========  ========  =======  ===========  =============================
 
 2 Sign-off excerpts
@@ -87,5 +92,5 @@ Empty build folder, stepping B top     top        sign-off         -380.8    -5,
 partition-signoff.txt holds the verdict lines of the partition's whole
 sign-off runs on the routed layout above, partition-b-signoff.txt those of
 the stepping B partition, top-signoff.txt those of the top's whole runs on
-its routed layouts from commit f4dbaa0 to the layout of commit 26162f2, newest
+its routed layouts from commit f4dbaa0 to the layout of commit d48cf61, newest
 first, and top-b-signoff.txt those of the stepping B top.

@@ -8,7 +8,7 @@ top level (`izoard`) holding eight copies of one hardened partition
 (`izoard_partition`), each with eight 256x128 table banks and a 256x64 Bloom
 filter, 72 SRAM macros in all.
 
-![Top of commit 26162f2, placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
+![Top of commit d48cf61, placement: eight partitions in two rows around the spine, cells coloured by column and fence](runs/top-small.png)
 
 Placement and clock tree pictures of both levels are in `runs/`
 (`top-placement.png`, `top-clock.png`, `top-final.png`,
@@ -20,30 +20,30 @@ Every figure below comes from the layouts built from the repaired partition
 RTL (command decode, macro hold in shift, scan_en bound;
 `runs/partition-repair.rst`): the partition and the stepping B ECO built by
 commit `fa22bc7`, their timing views written again with the partition's
-parasitics by commit `32a945a`, and the top built by commit `26162f2` on
-those views (`runs/top-links-enable.rst`). The partition figures come from
-the whole sign-off runs with `--record` of both partition revisions
-(`runs/partition-signoff.txt`, `runs/partition-b-signoff.txt`); the new
-views leave the partition layouts unchanged. The top figures come from
-the whole sign-off runs with `--record` of the base top and the stepping B
-top on this layout (`runs/top-signoff.txt`, `runs/top-b-signoff.txt`) and
-from the project's own checks on the same netlists. Both levels of both
-revisions were built again from an empty build folder on a new machine by the
-steps of `make signoff` (flow of commit `472d3d9`, `runs/clean-build.rst`),
-and every recorded figure came out the same.
+parasitics by commit `32a945a`, and the top built by commit `d48cf61` on
+those views, whose last stage holds the port registers within the window of
+the mean clock arrival (`runs/top-ports.rst`). Every figure comes from
+`make signoff` run as one command in a clean checkout of commit `d48cf61`
+from an empty build folder (`runs/top-ports.rst`, section 5): the whole
+sign-off runs with `--record` of both partition revisions
+(`runs/partition-signoff.txt`, `runs/partition-b-signoff.txt`) and of the
+base top (`runs/top-signoff.txt`), the stepping B top's whole run with
+`--record` by its own make target in the same checkout at commit `b3e5088`
+(`runs/top-b-signoff.txt`), and the project's own checks on the same
+netlists.
 Recorded figures are in `runs/signoff.csv`. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | +12.3 ps in func and capture (-14.8 ps on the previous layout); stepping B top the same | sign-off slack |
-| Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +9.2 ps in func and capture (+0.6 ps on the previous layout), +9.2 ps in shift | sign-off slack |
-| scan_en fall to every scan and macro enable, shift | 1 ns in a partition, 1.5 ns at the top, 2.5 ns through both, after the tester's 3 ns, each counted from the mean clock arrival | +355.4 ps at SS (stepping B +354.7 ps) | -380.8 ps at SS to the top's SE pins (open; +25.7 ps at TT, +261.2 ps at FF; -1,489.5 ps on the previous layout); +671.4 ps at SS through both levels (stepping B +670.9 ps) | sign-off slack; own flat timing script |
-| Setup and hold, flat across both levels | >= 0 | | setup +8.2 ps at SS and hold +5.6 ps at FF in func and capture, shift hold +5.9 ps at FF (stepping B +8.2 / +8.5 / +5.3 ps) | own flat timing script |
+| Setup slack at SS, 5% OCV | >= 0 | +83.2 ps (stepping B +27.1 ps) | +12.3 ps in func and capture; stepping B top the same | sign-off slack |
+| Hold slack at FF | >= 0 | +9.8 ps (stepping B +8.6 ps) | +9.0 ps in func, capture and shift (+9.2 ps on the layout of commit 26162f2, worse by 0.2 ps); stepping B top the same | sign-off slack |
+| scan_en fall to every scan and macro enable, shift | 1 ns in a partition, 1.5 ns at the top, 2.5 ns through both, after the tester's 3 ns, each counted from the mean clock arrival | +355.4 ps at SS (stepping B +354.7 ps) | -380.7 ps at SS to the top's SE pins (open; +25.5 ps at TT, +262.1 ps at FF); +671.5 ps at SS through both levels (stepping B +670.0 ps, 0.9 ps worse than on the layout of commit 26162f2) | sign-off slack; own flat timing script |
+| Setup and hold, flat across both levels | >= 0 | | setup +8.2 ps at SS and hold +6.8 ps at FF in func and capture, shift hold +6.2 ps at FF (stepping B +8.2 / +5.8 / +5.3 ps; its hold at FF, spill_ready to u_counters.response_valid, is 2.7 ps worse than on the layout of commit 26162f2) | own flat timing script |
 | Probe rate, uniform keys | >= 3.99 rows/cycle | 4.00 for the whole block | | bench run workload |
 | Key-in to row-out latency | <= 18 cycles | 17 for the whole block | | bench run latency |
 | Clock skew / insertion | <= 100 / 600 ps | 51.7 / 257.7 ps, partition alone | 646.4 / 797.0 ps at SS through both levels (open; 415.9 / 518.8 ps at FF; stepping B the same at SS) | partition sign-off clocks; own clock tree script |
-| Port registers' clock skew | <= 50 ps | 16.6 ps | 54.8 ps in both top runs (open; 31.5 ps on the previous layout, worse) | sign-off clocks |
+| Port registers' clock skew | <= 50 ps | 16.6 ps | 42.3 ps at SS, 28.5 ps at FF in both top runs (1,399 port registers, none over) | sign-off clocks; the top's last layout stage |
 | SLVT share of cells | <= 25% | 13.6% | 0% | own SLVT script, routed layouts |
 | Idle power / full load | <= 15% | 1.6% (1.903 of 117.063 mW standard-cell power) for the whole block | | own idle-power script, routed netlists with SPEF at TT |
 | Static IR drop | 0.7% / 1.8% | 0.43% | own check 0.99% VDD, 1.39% VSS (passes); sign-off 6.89% / 7.27%, which draws each partition's current at one node (open, tool); both levels together 1.42% / 1.82% against 2.5% | sign-off ir; own IR script |
@@ -82,19 +82,22 @@ the column's tree, which the paths into them allow (`flow/top/fix.tcl`,
 `runs/top-links-enable.rst`). A scan_en stage (`flow/top/enable.tcl`) hangs
 each column's scan-enable repair buffers on a branch tree, and a limits
 stage (`flow/top/limits.tcl`) sizes the drivers of pins near their slew or
-load limit. The round 5 flat-timing ECO (`flow/top/skew.tcl`) names cells
+load limit. The last stage (`flow/top/ports.tcl`, `runs/top-ports.rst`)
+measures every port register against the mean clock arrival after all of
+these, sizes the clock gates above late ones, keeps the hold of what they
+launch, and stops if one is still more than 45 ps from the mean. The round 5 flat-timing ECO (`flow/top/skew.tcl`) names cells
 and delay targets of the round 5 layout of commit `55a6489`, where it runs;
 it is outside the build and CI.
 
-The base top's whole runs with `--record` on this layout end in SIGNOFF OPEN (`runs/top-signoff.txt`): 25 checks pass, among them electrical, LVS, routing, levels, mutants, bench and goals. Setup in func and capture passes (+12.3 ps at SS, where the previous layout read -14.8 ps on partition 7's request links, which now read +22.4 ps), and hold passes (+9.2 ps at FF). Open, each in `signoff/pending` with its figure, are clocks, where the port registers' skew reads 54.8 ps against 50 (31.5 ps on the previous layout, 30 of 1,399 port registers over), slack on the scan_en bound in shift alone (-380.8 ps at SS, against -1,489.5 ps on the previous layout; it passes at TT and FF), and the 'tool:' rows ir (6.89% / 7.27%) and drc (6,945 M4.W.3 markers, the same cause as before, `runs/top-drc-m4w3.rst`). The stepping B top, the same layout with stepping B's partition, ends in SIGNOFF OPEN on the same items and its 'tool:' row frozen (`runs/top-b-signoff.txt`). Neither top is signed off.
+The base top's whole run with `--record` on this layout (`runs/top-signoff.txt`) passes 24 checks, among them electrical, LVS, routing, levels, mutants, bench and goals, and ends in SIGNOFF FAIL for one reason: the pending row of the clocks check still stood while every item of that check passed (port registers within 42.3 ps of the mean clock arrival at SS, 28.5 ps at FF), and the row has since been removed from `signoff/pending`. Setup in func and capture passes (+12.3 ps at SS) and hold passes (+9.0 ps at FF). Open, each in `signoff/pending` with its figure, are slack on the scan_en bound in shift alone (-380.7 ps at SS; it passes at TT and FF) and the 'tool:' rows ir (6.89% / 7.27%) and drc (6,945 M4.W.3 markers, `runs/top-drc-m4w3.rst`). The stepping B top, the same layout with stepping B's partition, gives the same figures, with its 'tool:' row frozen open too (`runs/top-b-signoff.txt`). With those rows open neither top is signed off.
 
 Timing across both levels passes in every mode at SS and FF with either
-partition revision (own flat timing script: setup +8.2 ps at SS, hold +5.6
-ps at FF in func and capture, shift hold +5.9 ps; stepping B +8.2 / +8.5 /
-+5.3 ps), and the scan_en fall through both levels meets its 2.5 ns with
-+671.4 ps at SS (it read -456.4 ps on the layout of commit 05ff530).
+partition revision (own flat timing script: setup +8.2 ps at SS, hold +6.8
+ps at FF in func and capture, shift hold +6.2 ps; stepping B +8.2 / +5.8 / +5.3 ps), and
+the scan_en fall through both levels meets its 2.5 ns with +671.5 ps at SS
+(stepping B +670.0 ps).
 
-Open beyond sign-off, each in `signoff/pending` with its figure: the clock tree through both levels (646.4 ps skew, 797.0 ps insertion at SS; 649.5 / 798.9 ps on the previous layout). Scan flush and the three captures pass with either partition revision, and so do SLVT share, utilization, idle power (1.6%) and the own IR check (0.99% VDD, 1.39% VSS against 1.8%); the reset check passes its seven starts with the counter read (in_ready 282 cycles after the first edge with rst_n high), and so does the macro hold test.
+Open beyond sign-off, each in `signoff/pending` with its figure: the clock tree through both levels (646.4 ps skew, 797.0 ps insertion at SS). Scan flush and the three captures pass with either partition revision, and so do SLVT share, utilization, idle power (1.6%) and the own IR check (0.99% VDD, 1.39% VSS against 1.8%); the reset check passes its seven starts with the counter read (in_ready 282 cycles after the first edge with rst_n high), and so does the macro hold test.
 
 A release run counts the top bench alone: the partitions' release draw
 misses at 25 of 30 (85% needed) on mutants that only the partition bench or
@@ -102,7 +105,7 @@ no bench reaches (`signoff/pending`), and the top cannot pass a release run
 while its 'tool:' rows stay open. `make release` was not run on these
 layouts, and a release from a clean checkout has not been made.
 
-The hand-off of both revisions at both levels was rebuilt on these layouts (`make handoff-base handoff-stepping-b`, after the recorded runs).
+The hand-off of both revisions at both levels was rebuilt on these layouts by `make handoff` in the clean checkout, after its sign-off runs.
 `make handoff` collects the hand-off views of both revisions at both levels
 (integration notes, section 1): databases, GDS, LEF, Liberty at SS, TT and FF,
 netlists, SPEF per corner, constraints per mode and the sign-off reports.
@@ -126,7 +129,8 @@ constraint, macro, supply, floorplan and scan checks, equivalence of the
 placed partition with the RTL, and early sign-off of both levels. `make
 signoff` rebuilds both levels of both revisions from RTL to GDS, the stepping
 B ECO included, runs the sign-off command with `--record` on each and the
-project's own checks, and `make release` does the same with the release
+project's own checks, two steps at a time in one make, and lists each step's
+verdict at the end (its log is `build/signoff.log`), and `make release` does the same with the release
 bars; `make eco-b-bench` runs bench, coverage and
 mutants of stepping B, and `make handoff` collects the hand-off views of both
 revisions. Results go to `build/`.
