@@ -167,7 +167,10 @@ check's pending rows izoard:clocks and izoard_b:clocks, which still stood in
 the checkout, had nothing left to cover ('nothing fails under the pending
 row izoard:clocks: remove the row'), while every port_skew item passed in
 func, shift and capture at SS, TT and FF. The rows were removed (commit
-405e0ac). Apart from that item, both tops are open on
+405e0ac). With the rows removed, a run of the clocks check alone on each top
+(signoff run --only clocks, its own --out, 4 jobs, about 2,900 s each side
+by side) passes 15 of 15 items and ends in SIGNOFF PARTIAL, as a run of one
+check does. Apart from that item, both tops are open on
 the listed slack of the scan_en bound and the 'tool:' rows ir and drc (and
 frozen in the stepping B top). Top hold at FF reads 0.2 ps worse than on the
 layout before (+9.0 against +9.2 ps, u_hash.hash_row_id[42]/D in func). With

@@ -89,7 +89,7 @@ launch, and stops if one is still more than 45 ps from the mean. The round 5 fla
 and delay targets of the round 5 layout of commit `55a6489`, where it runs;
 it is outside the build and CI.
 
-The base top's whole run with `--record` on this layout (`runs/top-signoff.txt`) passes 24 checks, among them electrical, LVS, routing, levels, mutants, bench and goals, and ends in SIGNOFF FAIL for one reason: the pending row of the clocks check still stood while every item of that check passed (port registers within 42.3 ps of the mean clock arrival at SS, 28.5 ps at FF), and the row has since been removed from `signoff/pending`. Setup in func and capture passes (+12.3 ps at SS) and hold passes (+9.0 ps at FF). Open, each in `signoff/pending` with its figure, are slack on the scan_en bound in shift alone (-380.7 ps at SS; it passes at TT and FF) and the 'tool:' rows ir (6.89% / 7.27%) and drc (6,945 M4.W.3 markers, `runs/top-drc-m4w3.rst`). The stepping B top, the same layout with stepping B's partition, gives the same figures, with its 'tool:' row frozen open too (`runs/top-b-signoff.txt`). With those rows open neither top is signed off.
+The base top's whole run with `--record` on this layout (`runs/top-signoff.txt`) passes 24 checks, among them electrical, LVS, routing, levels, mutants, bench and goals, and ends in SIGNOFF FAIL for one reason: the pending row of the clocks check still stood while every item of that check passed (port registers within 42.3 ps of the mean clock arrival at SS, 28.5 ps at FF), and the row has since been removed from `signoff/pending`; with it removed, a run of the clocks check alone (`--only clocks`, its own `--out`) passes 15 of 15 items in both tops (SIGNOFF PARTIAL, as such a run ends). Setup in func and capture passes (+12.3 ps at SS) and hold passes (+9.0 ps at FF). Open, each in `signoff/pending` with its figure, are slack on the scan_en bound in shift alone (-380.7 ps at SS; it passes at TT and FF) and the 'tool:' rows ir (6.89% / 7.27%) and drc (6,945 M4.W.3 markers, `runs/top-drc-m4w3.rst`). The stepping B top, the same layout with stepping B's partition, gives the same figures, with its 'tool:' row frozen open too (`runs/top-b-signoff.txt`). With those rows open neither top is signed off.
 
 Timing across both levels passes in every mode at SS and FF with either
 partition revision (own flat timing script: setup +8.2 ps at SS, hold +6.8
